@@ -1,6 +1,6 @@
-=========================
+==========================
 raccoon-salu specification
-=========================
+==========================
 
 raccoon-salu holds the vector registers of one quarter of a compute unit. It
 takes decoded warp instructions from the warp scheduler, reads up to three
@@ -250,29 +250,11 @@ Control and status port
 =======================
 
 The AXI4-Lite port runs on ``aclk``, which is ``clk`` divided by two and in
-phase. It takes one write and one read at a time. A write is accepted in the
-cycle where ``axi_awvalid`` and ``axi_wvalid`` are both high, and ``axi_awready``
-and ``axi_wready`` rise together. Byte strobes apply to writable fields. An
-address that the map does not name answers SLVERR, with zero read data, and
-writes nothing. Addresses are byte addresses of 32-bit words.
-
-======== ============ ====== ==================================================================
-Offset   Name         Access Contents
-======== ============ ====== ==================================================================
-0x000    ID           RO     0x0001_0010: bits 15:0 the lane count, bits 31:16 the version
-0x004    CTRL         RW     bit 0 ``UNIFORM_EN``, reset value 1; other bits read 0
-0x008    STATUS       RO     bit 0 core idle (no instruction in flight, every slot free),
-                             bit 1 BIST running, bit 2 BIST done, bit 3 BIST failed
-0x00C    ERROR        W1C    bit 0 a lane result arrived with no result pending (it is dropped),
-                             bit 1 a lane result's mask had a lane outside the dispatched mask
-0x010    ISSUED       RW     instructions accepted on the scheduler port
-0x014    UNIFORM      RW     instructions executed on the scalar datapath
-0x018    CONFLICTS    RW     cycles in which a source read was refused its bank
-0x01C    RETIRED      RW     commits reported on the retire port
-======== ============ ====== ==================================================================
-
-The counters are 32 bits, wrap, and count in the core clock domain. A write sets
-a counter to the written value. The error bits are sticky until written with 1.
+phase. It holds the control bit ``CTRL.UNIFORM_EN``, a status word, two sticky
+error bits and four 32-bit event counters (``ISSUED``, ``UNIFORM``,
+``CONFLICTS``, ``RETIRED``) that count in the core clock domain. The register
+map and the port's timing are in the interface specification (sections
+Control and status port and Register map).
 
 Memory BIST and test access
 ===========================
@@ -347,16 +329,16 @@ release. TMS must be high while ``trst_n`` rises. All other flops reset
 synchronously, and each domain's synchronized reset opens every clock gate in
 its domain so that they see clock edges.
 
-========== ============= ====================================================================================
-Reset      Minimum low   What it resets
-========== ============= ====================================================================================
-``rst_n``  40 ``clk``    the core: collector, flags, slots, scalar datapath, counters, error bits, BIST state;
-           cycles        lane results that arrive are dropped; SRAM contents are kept but no longer valid
-``aresetn`` 4 ``aclk``   the AXI port and ``CTRL`` (``UNIFORM_EN`` back to 1); the core keeps running
-           cycles
-``trst_n`` 1 ``tck``     the TAP: state Test-Logic-Reset, instruction IDCODE, start bit 0; a running BIST
-           cycle         completes
-========== ============= ====================================================================================
+=========== ============= ====================================================================================
+Reset       Minimum low   What it resets
+=========== ============= ====================================================================================
+``rst_n``   40 ``clk``    the core: collector, flags, slots, scalar datapath, counters, error bits, BIST state;
+            cycles        lane results that arrive are dropped; SRAM contents are kept but no longer valid
+``aresetn`` 4 ``aclk``    the AXI port and ``CTRL`` (``UNIFORM_EN`` back to 1); the core keeps running
+            cycles
+``trst_n``  1 ``tck``     the TAP: state Test-Logic-Reset, instruction IDCODE, start bit 0; a running BIST
+            cycle         completes
+=========== ============= ====================================================================================
 
 The minimum of ``rst_n`` covers the longest lane latency (32 cycles), the
 synchronizer and the pipeline, so that every result of an instruction dispatched

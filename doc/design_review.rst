@@ -1,0 +1,180 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and
+saw only the requirements and the plan. Each row below is a case that they worked
+through and that broke the plan, with its fix and the test or run that covers it.
+R1 to R12 come from that review. R13 to R17 come from a second review of the
+fixed plan, and R16 replaces the fix of R6.
+
+Bench runs are named by their ``+test=`` argument. Where a row names a bench run
+or flow check that has not been written yet, that run is where the test will go.
+Results are kept with the run records, not here.
+
+Review of the plan
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - 
+     - Failing case
+     - Severity
+     - Fix, or why none
+     - Covered by
+   * - R1
+     - Mask 0x7FFF, sources in banks 1 to 3, every destination unflagged in
+       bank 0. The SRAM has no bit mask, so each write is a read and a write of
+       one macro, bank 0 commits every other cycle and issue falls to 0.5 a
+       cycle although the bank condition holds.
+     - serious
+     - Each SRAM of a bank is written separately. Full groups are written
+       directly, empty groups are left alone, and only a split group is read
+       first, as an arbitrated bank access. Group-aligned masks (0x00FF, 0x0FFF)
+       then issue one a cycle. A mask that splits a group cannot with these
+       SRAMs, and that rate is in the specification (Throughput) and stays on
+       the list of misses.
+     - ``+test=workload`` (issue rate with full masks), ``+test=masks``
+       (group-aligned and split masks)
+   * - R2
+     - Mask 0x00FF, two uniform instructions back to back into unflagged
+       registers of bank 0. The first holds the bank for a read-merge-write, and
+       the second scalar result has nowhere to wait.
+     - serious
+     - Every dispatched instruction, lane or scalar, takes a result slot, and
+       scalar results wait in the same buffer as lane results.
+     - ``+test=uniform``
+   * - R3
+     - The arbitrate stage was budgeted to a group register, but the SRAM
+       samples the address on that edge. With the early SRAM clock, the collar
+       multiplexer, SRAM setup and 270 um to the farthest group the slack was
+       about -36 ps.
+     - serious
+     - Each group keeps a copy of the entries' row addresses and only the
+       grants cross the block, on M6/M7. If placed timing still misses, the
+       spare cycle goes into this stage (Floorplan and clocking plan, Timing
+       budgets).
+     - placed timing at the slow corner, reporting this path
+   * - R4
+     - From a random start state the flags sit behind a clock gate that opens
+       only on a flag write. Nothing writes a flag in reset, so the flags keep
+       random values and the first instruction reads an unwritten uniform word.
+     - serious
+     - Each domain's synchronized reset opens every clock gate in its domain,
+       and a BIST start opens the flag gate.
+     - ``+test=resets`` from a random start state, checking the first
+       instruction after release
+   * - R5
+     - After a BIST the start bit stays set. A core reset cleared the record of
+       the finished run, BIST started again two edges after release with the
+       scheduler port open, and an instruction taken meanwhile read March
+       patterns.
+     - serious
+     - BIST starts on a rising edge of the synchronized start bit, and the
+       core's copy follows the synchronizer during reset. ``sched_ready`` is low
+       from the start request, BIST waits for the pipeline to drain, and the port
+       stays closed until done.
+     - ``+test=bist`` (core reset with the start bit set, then traffic, and an
+       instruction offered during BIST)
+   * - R6
+     - With VDD and VSS alternating on the bump array, each rail has half the
+       feeds, and the drop scales to about 3.6% at the workload against 2.4%.
+     - serious
+     - The array was read as a feed for each rail every 50 um. That reading was
+       wrong and R16 replaces it.
+     - see R16
+   * - R7
+     - Sixteen credited results draining one every two cycles leave about nine
+       waiting, about 10,000 cells against the 4,500 planned.
+     - minor
+     - The buffer depth is derived in the specification, now 16 slots (R13),
+       and the cell estimate is raised (Floorplan and clocking plan, Area and
+       outline).
+     - the cell count at first synthesis, ``+test=backpressure``
+   * - R8
+     - A 12 um channel less halos leaves rows under 14 um, where the stock tap
+       command places nothing, and ASAP7 wants every cell within 30 um of a tap.
+     - minor
+     - The floorplan script places taps in the channel rows.
+     - the placed-design floorplan check (CI), ``signoff run --early`` on the
+       placed design
+   * - R9
+     - The kit's SRAM models OR a write into the old word, so a March C- ``w0``
+       after ``w1`` reads back 1.
+     - minor
+     - Plain-overwrite models of the three SRAM modules, checked against the
+       Liberty pin lists, are used in all simulations and named as the
+       macros' models for sign-off.
+     - ``+test=bist`` on RTL, the gate-level BIST simulation
+   * - R10
+     - A chain that ends on the first stage of the BIST start synchronizer fails
+       the crossing check after layout.
+     - minor
+     - The stitcher keeps synchronizer stages in order and never ends a chain on
+       a first stage.
+     - the scan check (CI, once chains are stitched)
+   * - R11
+     - A status read during a core reset can sample bits while they change.
+     - minor
+     - The specification makes the word undefined, and the next read valid.
+     - ``+test=tap`` (capture during and after a core reset)
+   * - R12
+     - 12 lanes would need 28 SRAMs.
+     - minor
+     - ``LANES`` is 16 or 8, both with 20 SRAMs.
+     - All runs use 16. No run covers 8 yet.
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - 
+     - Failing case
+     - Severity
+     - Fix, or why none
+     - Covered by
+   * - R13
+     - Lane latency 8, mask 0x7FFF, destinations in one bank. Results commit one
+       every two cycles, and a buffer of nine overflows with 16 credits, so
+       results are lost.
+     - serious
+     - Sixteen result slots, one for each credit (specification, Result slots
+       and credits).
+     - ``+test=backpressure``
+   * - R14
+     - Neither scan nor BIST tests the logic around the SRAMs, so a stuck
+       crossbar input or write-data bit escapes.
+     - serious
+     - In scan mode the SRAMs are not accessed, and each collar captures its
+       inputs and returns them as read data (specification, Scan).
+     - ``+test=scan`` in RTL. Fault coverage is not measured, because there is
+       no ATPG here, and stays open.
+   * - R15
+     - A lane result from before a core reset arrives after it and is written
+       to a new instruction's destination.
+     - serious
+     - Lane latency is at most 32 cycles and ``rst_n`` is held for at least 40,
+       so all such results arrive during the reset and are dropped.
+     - ``+test=resets``
+   * - R16
+     - The IR model had twice the bumps that the array provides, because it fed
+       each rail every 50 um.
+     - serious
+     - Neighbouring bumps are modelled 50 um apart, alternating VDD and VSS, at
+       the worst alignment to the block, and the grid is sized for that before
+       the outline is frozen (Floorplan and clocking plan, Power grid and IR
+       drop).
+     - the IR estimate at placement, then sign-off's ir check with those
+       sources. Neither has run yet.
+   * - R17
+     - A synchronizer on the release of ``trst_n`` made the TAP ignore the first
+       two ``tck`` edges after it.
+     - serious
+     - ``trst_n`` goes straight to the asynchronous resets of the TAP flops, and
+       ``tap_tms`` must be high while ``trst_n`` rises.
+     - ``+test=tap``

@@ -1,0 +1,393 @@
+===========================
+Floorplan and clocking plan
+===========================
+
+``salu`` is laid out flat, as one level, and the floorplan follows the data. The
+lanes sit along the north edge, so the lane port registers and the result
+registers go right under their pins. Below them runs a band of datapath (collector
+entries, dispatch register, detectors, result slots) across the full width, and
+below that the register file stands in four columns, one per lane group. A lane
+group only ever reads and writes the SRAMs of its column (bank ``b``, group ``g`` feeds
+lanes ``4g`` to ``4g+3``), so the crossbar and the write merge stay inside one
+column. The centre column holds what the groups share: the uniform SRAMs, the
+flags, arbitration, the detector combine, the scalar datapath, AXI, BIST and the
+TAP. The scalar broadcast and the detector results then cross half the width
+instead of all of it.
+
+All timing figures are for the slow corner (SS, 0.63 V, 100 C) with a period of
+740.7 ps, unless a line says otherwise. Figures that rest on the SRAMs'
+typical-only Liberty views, or on the cell estimate below, are estimates.
+
+Area and outline
+================
+
+The outline is a 3:1 rectangle, long side north, at 58% utilization of cells and
+SRAMs. SRAM area comes from the LEF views:
+
+================================ ====== ================ ==========
+Macro                            Count  Size (um)        Area (um2)
+================================ ====== ================ ==========
+``fakeram_256x128``              16     16.72 x 84.0     22,472
+``fakeram7_256x32``              4      8.36 x 42.0      1,404
+total                                                    23,876
+================================ ====== ================ ==========
+
+Cell counts will come from synthesis. Until the first full-size synthesis the
+figures below are the plan's estimate, and the last column is left for the
+synthesized numbers.
+
+================================================ ================= ================
+Unit                                             Estimate (cells)  First synthesis
+================================================ ================= ================
+collector entries and crossbar                   25,000
+dispatch register, port register, expansion      9,500
+detectors                                        6,000
+flags                                            6,000
+writeback, merge, result buffer (16 slots)       17,000
+control, arbitration, queues                     3,000
+scalar datapath                                  6,500
+SRAM collars with scan capture, BIST, TAP        9,100
+AXI port and counters                            2,000
+buffering added by synthesis (about 15%)         12,600
+total                                            about 97,000
+================================================ ================= ================
+
+The result buffer has 16 slots of about 540 bits instead of the nine that an
+earlier estimate assumed, which adds about 7,000 cells. The scan capture registers in the
+SRAM collars add 2,176 flops with their read-data multiplexers, about 4,400 cells.
+If synthesis has to keep every register, the total grows by about 5% to 102,000.
+That is still below the 110,000 cells up to which one level can be signed off.
+Should the first synthesis land above that, ``LANES`` = 8 is the
+fallback.
+
+About 25,000 of the cells are flops, mostly 1,692-bit collector entries (four),
+540-bit result slots (16) and the 1,536-bit dispatch and port registers. As scan
+flops (0.36 um2 each) they take about 9,100 um2, and the other 72,000 cells at an
+average of 0.085 um2 take about 6,100 um2. With 15,200 um2 of cells the core
+needs (15,200 + 23,876) / 0.58 = 67,400 um2, and a 3:1 rectangle of that area is
+450 x 150 um. The outline is fixed from the synthesized area at RTL freeze and
+will move with it.
+
+Macro placement
+===============
+
+Each lane group's column holds its four vector SRAMs along the south edge as two
+facing pairs. The west macro of a pair is placed ``S`` (pins east) and the east one
+``FS`` (pins west), so both face a channel between them. In these orientations
+the read data pins sit in the upper 37 um of the macro, close to the datapath
+band, and the address, control and clock pins sit at the south end.
+
+::
+
+         north: lanes 0 to 15 in order, shared pins between lanes 7 and 8
+   +--------------------------------------------------------------------------+
+   |              port and result registers, entries, dispatch,               |
+   |                     detectors, result slots (64 um)                      |
+   +--------------+--------------+--------------+--------------+--------------+
+   |   group 0    |   group 1    |    centre    |   group 2    |   group 3    |
+   |              |              |flags, arbiter|              |              |
+   |S c FS S c FS |S c FS S c FS | scalar, AXI  |S c FS S c FS |S c FS S c FS |
+   |              |              |  BIST, TAP   |              |              |
+   |              |              |uniform SRAMs |              |              |
+   +--------------+--------------+--------------+--------------+--------------+
+   west: scheduler       south middle: clk, rst_n       east: AXI, TAP, scan
+
+In the drawing ``S`` and ``FS`` are the macros of a pair and ``c`` is the channel
+between them.
+
+The sizes follow from the macros:
+
+* A group column is 4 x 16.72 um of macro, two channels of 12 um and 1 um between
+  the pairs, so 92 um. Four columns take 368 um.
+* The centre column is what is left, 450 - 368 = 82 um. Its four uniform SRAMs
+  stand as two facing pairs with an 8 um channel, about 25 x 86 um in all.
+* The datapath band is 150 - 84 - 2 = 64 um tall, with 2 um of halo above the
+  macros.
+
+A channel carries the vertical wires between its two macros and the band. With
+one write bus shared by the four SRAMs of a group, which is possible because only
+one bank of a group is written in a cycle, that is 2 x 128 read bits, 128 write
+bits and about 20 address and control wires, about 400 in all. Across 12 um there
+are about 770 vertical tracks on M3, M5 and M7, and about 620 after the power
+straps, so the channel is about 65% full. With a write bus for each macro it
+would be 86% full, which is too dense to route. The collar cells in a channel
+(capture flops, read multiplexers, BIST multiplexers and comparators) take about
+240 um2 of its 1,000 um2.
+
+Rows beside a macro are shorter than 14 um in the channels, and the stock tap
+command leaves such rows empty. ASAP7 wants each cell within 30 um of a tap, so
+the floorplan script places taps in the channel rows itself.
+
+Cells have about 42,500 um2 to go in: the band (28,800 um2), the channels
+(8,100 um2) and the centre column below the band (5,600 um2). At 15,200 um2 that
+is 36% on average, and about 42% in the band, which holds most of the flops.
+
+With ``LANES`` = 8 the vector macros are ``fakeram_256x64`` (42 um tall) and the
+outline is derived again from that synthesis.
+
+Pins
+====
+
+The north edge carries 2,091 pins. Each lane has 130 (three operand slices of 32,
+32 result bits and two mask bits), and 11 pins are shared. The shared pins take
+3.2 um at the middle, which leaves (450 - 3.2) / 16 = 27.9 um a lane, or 0.215 um
+a pin. The pins alternate between M5 and M7. A lane puts 65 pins on each layer at
+0.384 um (every eighth M5 track and every sixth M7 track), which takes 25 um of
+its 27.9 um slice and leaves about 3 um between lanes.
+
+A lane's slice does not sit exactly above its group column, because the lanes are
+evenly spread and the centre column sits between groups 1 and 2. Lanes 6 to 9 are
+the farthest off, by up to 40 um. The port registers sit under their pins, so
+this distance falls on the path from the dispatch register to the port register,
+where it costs about 30 ps and there is plenty of slack.
+
+The other edges are easy. The 65 scheduler pins use the middle of the west edge,
+and the 147 pins of the east edge (clocks and resets, 106 AXI, three TAP and 34
+scan pins) take about 1 um each on one layer, and we use both M4 and M6. ``clk`` and ``rst_n`` sit at
+the middle of the south edge.
+
+Timing budgets
+==============
+
+The budgets use these figures, all estimates at SS:
+
+* flop clock to Q 60 ps and setup 30 ps, from the ASAP7 LVT library
+* SRAM clock to Q 240 ps and setup 55 ps, which are the typical view's 218 ps and
+  50 ps with the 10% derate that a typical-only view gets
+* setup uncertainty 22 ps, and 5% of each data path for on-chip variation
+* repeated wires at about 0.45 ps/um on M6 and M7 and 0.76 ps/um on the flow's
+  default signal layers, from the platform's RC values
+
+The arbitrate path is the tightest. Its requests leave the collector entries, are
+granted at the centre, and the grants cross to the farthest group (about 200 um
+across to group 0's west pair and 105 um down its channel to the address pins at
+the south end). Each group keeps a copy of the entries' row addresses
+beside the address pins, so only the grants travel. If placed timing misses this
+path, the spare cycle that the six-cycle limit leaves goes into this stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 54 12 12
+
+   * - Path
+     - Budget (ps)
+     - Total
+     - Slack
+   * - arbitrate to SRAM address (t+1 to t+2)
+     - 60 clock to Q, 200 oldest-entry select and grant, 140 grant wires
+       (310 um on M6/M7), 80 local address multiplexer, 30 collar multiplexer,
+       55 SRAM setup, 60 early SRAM clock, 22 uncertainty, 30 variation
+     - 677
+     - 64
+   * - SRAM read to collector entry (t+2 to t+3)
+     - 240 SRAM, 30 collar read multiplexer, 60 wire (80 um), 60 crossbar, 30
+       setup, 22 uncertainty, 20 variation, less 60 early SRAM clock
+     - 402
+     - 339
+   * - scalar broadcast into write data (partial write to a flagged register)
+     - 240 uniform SRAM, 30 collar, 105 wire from the centre to group 0 (230 um
+       on M6/M7), 40 fan-out to 16 lanes, 40 merge, 30 collar, 55 SRAM setup,
+       22 uncertainty, 28 variation
+     - 590
+     - 151
+   * - slot to SRAM write data (commit)
+     - 60 clock to Q, 120 oldest-slot select, 45 wire (100 um), 40 merge, 30
+       collar, 55 SRAM setup, 60 early SRAM clock, 22 uncertainty, 22 variation
+     - 454
+     - 287
+   * - flag read (t to t+1)
+     - 60 clock to Q, 80 index fan-out, 225 three 1024:1 selects, 40 decode,
+       30 wire, 30 setup, 22 uncertainty, 25 variation
+     - 512
+     - 229
+   * - detector combine (t+4 to t+5)
+     - 60 clock to Q, 85 farthest group to centre (180 um on M6/M7), 100
+       compare and combine, 50 decision, 20 to the valid flop, 30 setup, 22
+       uncertainty, 17 variation
+     - 384
+     - 357
+   * - ``lane_op_ready`` to the hold of the port and dispatch registers
+     - 260 outside, 25 pin to stall logic, 50 stall logic, 180 fan-out to about
+       3,100 enables across the width, 30 setup, 22 uncertainty, 37 register
+       clock skew, 15 variation
+     - 619
+     - 122
+   * - lane port outputs
+     - 60 clock to Q, 10 wire, 260 outside, 22 uncertainty, 37 register clock
+       skew
+     - 389
+     - 352
+   * - lane result inputs
+     - 260 outside, 10 wire, 30 setup, 22 uncertainty, 37 register clock skew
+     - 359
+     - 382
+   * - scheduler inputs to the allocation register
+     - 330 outside, 86 wire (190 um), 30 setup, 22 uncertainty, 37 register
+       clock skew, 6 variation
+     - 511
+     - 230
+   * - ``sched_ready`` and retire outputs
+     - 60 clock to Q, 86 wire, 330 outside, 22 uncertainty, 37 register clock
+       skew
+     - 535
+     - 206
+   * - AXI inputs and outputs (``aclk``, 1,481.4 ps)
+     - 740 outside, 40 wire, 30 setup, 22 uncertainty, 37 register clock skew
+     - 869
+     - 612
+
+Two of these rows set rules for the RTL and the clock tree. The port register
+only loads speculatively, so the uniform decision drives just the valid flop and
+the scalar datapath, and the 1,536 data bits are not on the detector path. The
+hold on ``lane_op_ready`` must act through flop enables. A clock gate high in the
+tree sees the clock about 100 ps before its flops, and if it carried that hold the
+path would keep only about 20 ps. The gates on these registers therefore open on
+a registered condition, and the enables do the holding.
+
+No output depends on an input in the same cycle. A path from ``lane_op_ready``
+to ``sched_ready`` would need 260 + 330 ps outside plus the width of the block,
+which does not fit in 740.7 ps, so ``sched_ready`` is decoded from the
+collector's registered state only.
+
+Clocks
+======
+
+Core clock tree
+---------------
+
+``clk`` enters at the middle of the south edge. The tree reaches the SRAM clock
+pins along the south edge, where the ``S`` and ``FS`` macros have them, and climbs
+about 100 um into the band for the registers. The register tree's insertion delay
+is about 280 ps (150 ps of trunk to the farthest group, 30 ps of gate and 100 ps
+below it), an estimate until the first tree is built.
+
+SRAM clocks are built to arrive about 60 ps ahead of the register tree at SS,
+about 35 ps at FF. The SRAMs need 50 ps of hold at their inputs, and with 8 ps of
+hold uncertainty 58 ps must pass between the SRAM's clock edge and the first
+change at its pins. The fastest input path (a flop beside the collar at about
+20 ps clock to Q at FF, then a 10 ps collar multiplexer) supplies 30 ps, so the
+register clock must come at least 28 ps after the SRAM clock. At 35 ps this
+holds without delay cells, and the read path gains the same 60 ps at SS that
+the address path loses.
+
+The registers on port paths (lane port and result registers along the north
+edge, the scheduler port on the west, AXI on the east) must arrive within 37 ps
+(5% of the period) of their mean clock arrival. They are balanced as one
+level of the tree.
+
+Clock gates
+-----------
+
+The idle limit allows standard-cell power with clocks running and nothing issued
+of at most 15% of full load. Gates at the leaves would stop the flops but leave
+the buffers above them toggling. We place the gates high in the tree instead,
+one for each region and function:
+
+============================================= ====== =================================================
+Gate                                          Count  Opens when
+============================================= ====== =================================================
+collector entries of a group                  4      an entry is written or read
+dispatch and port register slice of a group   4      an instruction is in the select or detect stage
+result path of a group (slots, merge)         4      a result arrives or a slot commits
+SRAM pair with its collars                    10     either SRAM is accessed, BIST runs, or in scan
+flags                                         1      a flag is written, a BIST starts, or in reset
+scalar datapath                               1      a uniform instruction is in flight
+BIST controller                               1      BIST runs
+counters                                      1      a counter event or an AXI write
+============================================= ====== =================================================
+
+Gate enables come from flops a cycle ahead, because a gate high in the
+tree sees the clock about 100 ps before its flops. Each domain's synchronized
+reset opens every gate in its domain, so a synchronous reset sees clock edges.
+With ``scan_en`` high the gates pass the clock.
+
+An idle block then clocks only the trunk above the gates, the 26 gate cells and a
+few hundred control flops. As an estimate at the typical corner, that is about
+1 mW next to about 70 mW of cell power at full load, and with about 2 mW of
+leakage the idle power is near 4% of full load. Gates at the leaves would leave
+about 40% of the tree (some 10 mW) running, which with leakage exceeds 15%.
+
+``aclk``, ``tck`` and scan
+--------------------------
+
+``aclk`` enters on the east edge and clocks about 200 flops of the AXI port. Its
+tree is balanced to the ``clk`` tree at the registers that cross between the two,
+so the crossings are timed as ordinary single-cycle paths of 740.7 ps.
+
+``tck`` has a small tree for the TAP near the east edge. The TAP flops are
+reset by ``trst_n`` and are not on a scan chain, and the BIST start and done bits
+cross through two-stage synchronizers.
+
+In scan shift the tester drives ``clk`` and ``aclk`` in phase at 10 ns. The 16
+chains are stitched in placement order after global placement, kept within one
+gate's subtree where the order allows, and a lockup latch sits wherever a chain
+passes between ``clk`` and ``aclk``. Shift hold across subtrees is left to the
+flow's hold repair. No chain ends on the first stage of a synchronizer.
+
+Power grid and IR drop
+======================
+
+The grid has M1/M2 rails along the cell rows, M5 and M6 straps over cells and
+SRAMs (the SRAM supply pins are M4 bars across each macro, reached from M5), and a
+full M8/M9 mesh that takes the supply from the chip's bumps. Signals stay on M1 to
+M7.
+
+The limit is 3% static drop at 1.25 times peak load. Drop is linear in current,
+so this is 2.4% at peak load, and the workload (sustained non-uniform issue with
+all banks reading) is the peak. At the typical corner's 0.7 V the limit is
+16.8 mV at the workload's power. The block is one level, so all of it is ours.
+
+The workload's power is about 140 mW (an estimate). The SRAMs take 70 mW at the
+assumed 4 mW for each ``fakeram_256x128`` and 1.5 mW for each
+``fakeram7_256x32``, and the cells about 70 mW. That is 2.1 W/mm2 over the
+outline and 200 mA on each rail.
+
+The bumps
+---------
+
+The chip's bumps form an array at 50 um pitch over the M8/M9 mesh, and
+neighbouring bumps alternate between VDD and VSS. Each rail thus has one bump per
+5,000 um2, and its nearest same-rail neighbours are 70.7 um away on the
+diagonals. Over a 450 x 150 um outline there are 27 bumps at any alignment, 13 of
+one rail and 14 of the other, so each bump of the weaker rail carries about 15 mA.
+Inside the block the point farthest from a bump of its rail lies under a bump of the
+other rail, 50 um from the nearest. At the worst alignment a corner is 79 um from
+the nearest bump of its rail.
+
+An earlier reading took the array as a feed for each rail every 50 um. That
+doubles the bumps and brings the farthest point to 35 um, and it is not what the
+array provides. The spreading part of the drop grows with the square of that
+distance, so it roughly doubles. The review's scaling (Design review, R6) starts
+from a drop of 1.3% at 1.6 W/mm2 with each rail fed every 50 um, and with half the
+feeds it gives about 3.6% at the workload against the 2.4% limit. This is a
+scaling, not a model of our grid.
+
+Sizing the grid
+---------------
+
+The grid therefore needs about half the resistance behind that figure. We start from M8 and M9 straps at the layers' maximum width of 2 um,
+alternating VDD and VSS at 5 um, so each rail has 20% of each layer, and from the
+M5/M6 straps over the cell rows and macros. The IR estimate at placement then runs
+with the SRAMs' assumed power and with one source point on M9 at each bump, for
+eight offsets of a VDD bump from the outline's south-west corner (x in 0, 25, 50
+and 75 um, y in 0 and 25 um). Together these cover all alignments on a 25 um step, because a shift
+of 50 um in y equals one of 50 um in x with the rails swapped. We widen the straps
+until the worst offset shows at most 2.0%, which keeps 20% of the limit in
+reserve, and this has to be done before the outline is frozen. Sign-off's ir
+check then uses the same sources at the worst offset.
+
+Checks
+======
+
+Nothing in this plan has been measured yet. The figures are checked by these
+runs, in this order:
+
+* the first full-size synthesis, for the cell count and area, which fix the
+  outline at RTL freeze
+* the floorplan check in CI, for utilization, keep-outs, pin sides, macro
+  orientation and routing layers
+* placed timing at the slow corner, for the arbitrate path and the
+  ``lane_op_ready`` hold
+* the IR estimate at placement, for the grid
+* the first clock tree, for insertion delay, the early SRAM clock and the port
+  register window.
