@@ -233,9 +233,10 @@ Offset      Name          Access Reset        Contents
 0x000       ``ID``        RO     0x0001_0010  bits 15:0 the lane count (``LANES``), bits 31:16 the version (1)
 0x004       ``CTRL``      RW     0x0000_0001  bit 0 ``UNIFORM_EN``, other bits read 0
 0x008       ``STATUS``    RO     0x0000_0001  bit 0 core idle (no instruction in flight, every slot free),
-                                              bit 1 BIST running, bit 2 BIST done, bit 3 BIST failed
-0x00C       ``ERROR``     W1C    0            bit 0 a lane result arrived with no result pending (it is
-                                              dropped), bit 1 a lane result's mask had a lane outside the
+                                              bit 1 BIST requested or running, bit 2 BIST done,
+                                              bit 3 BIST failed
+0x00C       ``ERROR``     W1C    0            bit 0 a lane result arrived while no instruction accepted
+                                              by the lanes waited for one (it is dropped), bit 1 a lane result's mask had a lane outside the
                                               dispatched mask
 0x010       ``ISSUED``    RW     0            instructions accepted on the scheduler port
 0x014       ``UNIFORM``   RW     0            instructions executed on the scalar datapath
@@ -247,15 +248,17 @@ Offset      Name          Access Reset        Contents
 ``rst_n``. The counters are 32 bits wide and wrap. A write sets a counter to the
 written value. The error bits stay set until written with 1.
 
-A counter counts an event on the ``clk`` edge that ends the cycle of the event.
-``ISSUED`` counts on the scheduler's accepting edge, and ``RETIRED`` on the edge
-that ends a cycle with ``sched_wb_valid`` high. ``UNIFORM`` and ``CONFLICTS``
-have no event at a port, and a testbench checks them by totals over a run or
-against a cycle model.
+Events are registered before they are counted, so a counter moves on the
+``clk`` edge after the edge of its event. ``ISSUED`` counts on the edge after
+the scheduler's accepting edge, and ``RETIRED`` on the edge after the one that
+ends a cycle with ``sched_wb_valid`` high. ``UNIFORM`` and ``CONFLICTS`` have no
+event at a port, and a testbench checks them by totals over a run or against a
+cycle model.
 
-For example, if ``ISSUED`` is written with 100 and the scheduler's accepting edge
-falls on the ``E+2`` edge of that write, the counter reads 100 afterwards and
-that instruction is not counted. One accepted on the next ``clk`` edge makes it
+A written counter takes its value on ``aclk`` edge ``E+2``, and an event whose
+count falls on that edge is lost. For example, if ``ISSUED`` is written with 100
+and an instruction is accepted on the ``clk`` edge halfway between ``E+1`` and
+``E+2``, the counter reads 100 afterwards. One accepted on edge ``E+2`` makes it
 101.
 
 A change of ``UNIFORM_EN`` applies to instructions accepted after the edge on

@@ -148,7 +148,8 @@ Uniform detection and the dispatch decision
 -------------------------------------------
 
 For each used source that is not flagged, a detector compares the 32-bit value
-of every active lane with that of the first active lane. The source is detected
+of every active lane with that of the first active lane. Only s0 and s1 have
+detectors, because no opcode that the scalar datapath runs reads s2. The source is detected
 uniform when all active lanes agree and at least one lane is active. Its scalar
 value is the first active lane's value. A flagged source is uniform by its flag,
 and its scalar is the uniform bank's word.
@@ -200,9 +201,10 @@ bits of data. Slots are taken and committed in dispatch order.
 The number of slots follows from the worst case. With a lane latency of 32
 cycles and every write needing two SRAM accesses, all dispatched results can be
 waiting at once, so the buffer holds one slot for every credit. Sixteen slots
-also cover the round trip of a full-rate stream (dispatch, port register, lane
-latency up to 8 cycles, result register and commit take at most 12 cycles), so
-that stream never waits for a credit.
+also cover the round trip of a full-rate stream, so that it never waits for a
+credit while the lane latency is at most 11 cycles. A slot is held for the lane
+latency plus five cycles (port register, result register, slot write, commit
+register and commit), which is 13 cycles at a lane latency of 8.
 
 A lane result takes the oldest slot that waits for a lane result. Its write mask
 is ``lane_res_mask`` AND the mask that was dispatched. A scalar result takes its
@@ -325,9 +327,12 @@ Resets
 Each reset is asserted asynchronously. ``rst_n`` and ``aresetn`` are released
 through a two-stage synchronizer in their own domain. ``trst_n`` resets the TAP's
 flops directly, so that the TAP follows TMS from the first TCK edge after
-release. TMS must be high while ``trst_n`` rises. All other flops reset
+release. TMS must be high while ``trst_n`` rises. All other control flops reset
 synchronously, and each domain's synchronized reset opens every clock gate in
-its domain so that they see clock edges.
+its domain so that they see clock edges. Wide data registers (collector entries,
+dispatch and lane port data, result slots, row copies) have no reset. A valid
+bit that does reset qualifies each of them, so their contents after a reset are
+never used.
 
 =========== ============= ====================================================================================
 Reset       Minimum low   What it resets
