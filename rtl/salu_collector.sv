@@ -1,0 +1,254 @@
+// Allocation register, flag stage and the control half of the four collector
+// entries. An accepted instruction waits in the allocation register until an
+// entry is free; moving in, it looks up the flags of its sources and turns each
+// used source into a bank request. Entries fill and drain in acceptance order
+// as a ring, so the head is always the oldest. The operand data sits in the
+// lane groups, which keep their own copy of the row addresses.
+module salu_collector #(
+  parameter int LANES = 16
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  // scheduler port
+  input  logic                 sched_valid,
+  output logic                 sched_ready,
+  input  logic [7:0]           sched_opcode,
+  input  logic [5:0]           sched_src0,
+  input  logic [5:0]           sched_src1,
+  input  logic [5:0]           sched_src2,
+  input  logic [5:0]           sched_dst,
+  input  logic [LANES-1:0]     sched_mask,
+  input  logic [3:0]           sched_warp,
+  input  logic                 hold_issue,
+  output logic                 issued,
+
+  // flag lookup for sources 0 to 2 and the destination
+  output logic [3:0]           flag_warp,
+  output logic [3:0][5:0]      flag_register,
+  input  logic [3:0]           flag_value,
+
+  // entry allocation, to the lane groups
+  output logic                 alloc,
+  output logic [3:0]           alloc_entry,
+  output logic [2:0][7:0]      alloc_row,
+  output logic [LANES-1:0]     alloc_mask,
+
+  // arbitration
+  input  logic [3:0]           commit_vector,
+  input  logic [3:0]           commit_uniform,
+  output logic [3:0][3:0][2:0] grant_vector,
+  output logic [3:0]           request_vector,
+  output logic [3:0]           request_uniform,
+  output logic [3:0]           uniform_read,
+  output logic [3:0][7:0]      uniform_row,
+  input  logic [3:0][31:0]     uniform_rdata,
+  output logic                 conflict,
+
+  // head entry, to the dispatch stage
+  output logic [3:0]           head_entry,
+  output logic                 head_complete,
+  output logic [7:0]           head_opcode,
+  output logic [LANES-1:0]     head_mask,
+  output logic [3:0]           head_warp,
+  output logic [5:0]           head_dst,
+  output logic                 head_dst_flag,
+  output logic [2:0]           head_flagged,
+  output logic [2:0][31:0]     head_scalar,
+  input  logic                 select,
+
+  output logic                 busy
+);
+
+  localparam logic [7:0] OP_MOV = 8'h01;
+  localparam logic [7:0] OP_MUL = 8'h0A;
+
+  // allocation register
+  logic             allocation_valid;
+  logic [7:0]       allocation_opcode;
+  logic [2:0][5:0]  allocation_source;
+  logic [5:0]       allocation_dst;
+  logic [LANES-1:0] allocation_mask;
+  logic [3:0]       allocation_warp;
+
+  // entries
+  logic [3:0]            entry_valid;
+  logic [3:0][2:0]       entry_need;
+  logic [3:0][2:0]       entry_wait;
+  logic [3:0][2:0]       entry_flagged;
+  logic [3:0][2:0][1:0]  entry_bank;
+  logic [3:0][2:0][7:0]  entry_row;
+  logic [3:0][7:0]       entry_opcode;
+  logic [3:0][LANES-1:0] entry_mask;
+  logic [3:0][3:0]       entry_warp;
+  logic [3:0][5:0]       entry_dst;
+  logic [3:0]            entry_dst_flag;
+  logic [3:0][2:0][31:0] entry_scalar;
+  logic [1:0]            head;
+  logic [1:0]            tail;
+
+  logic                 accept;
+  logic                 entry_free;
+  logic [2:0]           used;
+  logic [2:0][1:0]      source_bank;
+  logic [3:0][3:0][2:0] grant_uniform;
+  logic [3:0][2:0]      granted;
+  logic                 refused;
+
+  // scheduler handshake
+  assign entry_free  = ~&entry_valid;
+  assign sched_ready = rst_n & ~hold_issue & (~allocation_valid | entry_free);
+  assign accept      = sched_valid & sched_ready;
+  assign alloc       = allocation_valid & entry_free;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      allocation_valid <= 1'b0;
+    else if (accept)
+      allocation_valid <= 1'b1;
+    else if (alloc)
+      allocation_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      allocation_opcode <= sched_opcode;
+      allocation_source <= {sched_src2, sched_src1, sched_src0};
+      allocation_dst    <= sched_dst;
+      allocation_mask   <= sched_mask;
+      allocation_warp   <= sched_warp;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      issued <= 1'b0;
+    else
+      issued <= accept;
+  end
+
+  // opcode decode
+  always_comb begin
+    if (allocation_opcode == OP_MOV)
+      used = 3'b001;
+    else if (allocation_opcode > OP_MOV && allocation_opcode <= OP_MUL)
+      used = 3'b011;
+    else
+      used = 3'b111;
+  end
+
+  // register to flag, bank and row
+  for (genvar source = 0; source < 3; source++) begin : g_source
+    assign flag_register[source] = allocation_source[source];
+    assign source_bank[source]   = allocation_source[source][1:0] + allocation_warp[1:0];
+    assign alloc_row[source]     = {allocation_warp, allocation_source[source][5:2]};
+  end
+
+  assign flag_warp        = allocation_warp;
+  assign flag_register[3] = allocation_dst;
+  assign alloc_mask       = allocation_mask;
+
+  for (genvar entry = 0; entry < 4; entry++) begin : g_alloc_entry
+    assign alloc_entry[entry] = alloc & (tail == 2'(entry));
+  end
+
+  // entry control
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+      entry_need  <= '0;
+      entry_wait  <= '0;
+      head        <= '0;
+      tail        <= '0;
+    end else begin
+      entry_need <= entry_need & ~granted;
+      entry_wait <= granted;
+      if (alloc) begin
+        entry_valid[tail] <= 1'b1;
+        entry_need[tail]  <= used;
+        tail              <= tail + 2'd1;
+      end
+      if (select) begin
+        entry_valid[head] <= 1'b0;
+        head              <= head + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (alloc) begin
+      entry_flagged[tail]  <= flag_value[2:0] & used;
+      entry_bank[tail]     <= source_bank;
+      entry_row[tail]      <= alloc_row;
+      entry_opcode[tail]   <= allocation_opcode;
+      entry_mask[tail]     <= allocation_mask;
+      entry_warp[tail]     <= allocation_warp;
+      entry_dst[tail]      <= allocation_dst;
+      entry_dst_flag[tail] <= flag_value[3];
+    end
+  end
+
+  // bank arbitration
+  salu_arbiter u_arbiter (
+    .head            (head),
+    .need            (entry_need),
+    .flagged         (entry_flagged),
+    .bank            (entry_bank),
+    .commit_vector   (commit_vector),
+    .commit_uniform  (commit_uniform),
+    .grant_vector    (grant_vector),
+    .grant_uniform   (grant_uniform),
+    .granted         (granted),
+    .request_vector  (request_vector),
+    .request_uniform (request_uniform),
+    .conflict        (refused)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      conflict <= 1'b0;
+    else
+      conflict <= refused;
+  end
+
+  // A flagged source's word arrives in the cycle after its grant and is kept
+  // here as a scalar. The lane port register expands it into every lane.
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < 4; entry++) begin
+      for (int source = 0; source < 3; source++) begin
+        if (entry_wait[entry][source] && entry_flagged[entry][source])
+          entry_scalar[entry][source] <= uniform_rdata[entry_bank[entry][source]];
+      end
+    end
+  end
+
+  // uniform SRAM read addresses, from the centre's row copy
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      uniform_read[b] = |grant_uniform[b];
+      uniform_row[b]  = '0;
+      for (int entry = 0; entry < 4; entry++) begin
+        for (int source = 0; source < 3; source++) begin
+          uniform_row[b] = uniform_row[b] | ({8{grant_uniform[b][entry][source]}} & entry_row[entry][source]);
+        end
+      end
+    end
+  end
+
+  // head entry
+  for (genvar entry = 0; entry < 4; entry++) begin : g_head
+    assign head_entry[entry] = head == 2'(entry);
+  end
+
+  assign head_complete = entry_valid[head] & ~|entry_need[head] & ~|entry_wait[head];
+  assign head_opcode   = entry_opcode[head];
+  assign head_mask     = entry_mask[head];
+  assign head_warp     = entry_warp[head];
+  assign head_dst      = entry_dst[head];
+  assign head_dst_flag = entry_dst_flag[head];
+  assign head_flagged  = entry_flagged[head];
+  assign head_scalar   = entry_scalar[head];
+
+  assign busy = allocation_valid | |entry_valid;
+
+endmodule
