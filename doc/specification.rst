@@ -106,25 +106,31 @@ edge.
 ======= =========== ===============================================================
 Edge    Stage       Work
 ======= =========== ===============================================================
-t       accept      instruction into the allocation register
+t       accept      instruction into the allocation queue
 t+1     flag        uniform flags of the used sources read, opcode decoded, a
                     collector entry written
 t+2     arbitrate   every bank and every uniform SRAM is granted to one request;
-                    the SRAM samples the granted address on this edge
-t+3     read        SRAM read data through the per-group crossbar into the entry
-t+4     select      the oldest complete entry is copied into the dispatch register
+                    each lane group and the uniform bank register their grants
+t+3     address     each group decodes the SRAM address from its registered grant
+                    and its own copy of the entries' rows; the SRAM samples it
+t+4     read        SRAM read data through the per-group crossbar into the entry
+t+5     select      the oldest complete entry is copied into the dispatch register
                     and freed; first stage of the detectors
-t+5     detect      second stage of the detectors; a non-uniform instruction is in
+t+6     detect      second stage of the detectors; a non-uniform instruction is in
                     the lane port register, a uniform one enters the scalar datapath
 ======= =========== ===============================================================
 
 Without a bank conflict the operands are in the lane port register, and
-``lane_op_valid`` is high, five cycles after acceptance. The limit is six.
+``lane_op_valid`` is high, six cycles after acceptance, which is the limit. The
+address stage is the spare cycle of the six: the grants cross the whole width
+of the block, and the SRAM address is decoded beside each macro.
 
 The collector has four entries. An entry is busy from the flag stage until its
-instruction is copied into the dispatch register. ``sched_ready`` is high when
-the allocation register will have a free entry to move into, so the port takes
-one instruction a cycle as long as the entries drain.
+instruction is copied into the dispatch register, four cycles, so a full-rate
+stream needs all four. An entry freed on an edge takes the next instruction on
+the same edge. ``sched_ready`` comes from a register. The allocation queue holds
+two instructions, so that the ready can be computed a cycle ahead without a
+bubble, and the port takes one instruction a cycle as long as the entries drain.
 
 Bank arbitration
 ----------------
