@@ -1,0 +1,30 @@
+# BIST mode: functional clocks with the BIST controller running
+set core_period 740.7
+set aclk_divide 2
+source constraints/clocks.sdc
+
+# Test pins held at their functional values
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# BIST-active register, as named in the synthesized netlist. ASAP7 flops have only an inverted
+# output, so the active state is 0 on QN. This puts the SRAM collars' test muxes in BIST position.
+set bist_active_register {u_bist.active$_DFFE_PP_}
+set_case_analysis 0 [get_pins "$bist_active_register/QN"]
+
+# Port budgets
+set lane_budget 260
+set sched_budget 330
+set axi_budget 740
+set tap_budget [expr {0.4 * 20000}]
+set scan_budget [expr {0.4 * $core_period}]
+
+# Resets reach only their synchronizers here, within one period of their domain.
+set core_reset_bound $core_period
+set axi_reset_bound [expr {$core_period * $aclk_divide}]
+
+source constraints/interfaces.sdc
+
+# scan_out carries chain data only while shifting, and the tester strobes it at the shift
+# period, which shift mode times; here it would only time the last flop of each chain.
+set_false_path -to [get_ports {scan_out[*]}]

@@ -1,0 +1,33 @@
+# Synthesis and layout
+set core_period 740.7
+set aclk_divide 2
+source constraints/clocks.sdc
+
+# The test pins stay free, so that repair also sees the scan enable tree and the shift paths'
+# hold. The sign-off modes hold them by case analysis.
+
+# Port budgets
+set lane_budget 260
+set sched_budget 330
+set axi_budget 740
+set tap_budget [expr {0.4 * 20000}]
+set scan_budget [expr {0.4 * $core_period}]
+
+# With scan_mode free the flow also sees the scan-mode reset bypass, which reaches every flop
+# and changes only at the shift period (capture holds the resets inactive), so the resets get
+# that bound here. The sign-off modes bound them mode by mode.
+set core_reset_bound 10000
+set axi_reset_bound 10000
+
+source constraints/interfaces.sdc
+
+# Test pins
+# scan_en and scan_mode change only while the clocks run at the 10 ns shift period (capture
+# launches on capture with scan_en held low), so their paths get that period here instead of
+# one core cycle. The sign-off modes hold both by case analysis.
+set_multicycle_path -setup 13 -from [get_ports {scan_en scan_mode}]
+set_multicycle_path -hold 12 -from [get_ports {scan_en scan_mode}]
+
+# scan_out carries chain data only while shifting, so it gets the shift period too.
+set_multicycle_path -setup 13 -to [get_ports {scan_out[*]}]
+set_multicycle_path -hold 12 -to [get_ports {scan_out[*]}]

@@ -1,0 +1,44 @@
+# Layout settings of salu on ASAP7, by stage of the flow
+
+export DESIGN_NAME = salu
+export DESIGN_NICKNAME = salu
+export PLATFORM = asap7
+
+# Netlist and constraints
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = constraints/implement.sdc
+
+# Libraries: LVT with SLVT for late paths, timed at SS and FF; the SRAMs have one view for both
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export ADDITIONAL_LEFS = $(SRAM_LEFS)
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
+
+# Floorplan: outline from the netlist, pins, then the scan swap
+export SALU_UTILIZATION = 0.58
+export SALU_CORE_MARGIN = 2.16
+export PRE_FLOORPLAN_TCL = flow/floorplan.tcl
+export FOOTPRINT_TCL = flow/pins.tcl
+export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
+
+# Macros, taps and grid
+export MACRO_PLACEMENT_TCL = flow/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export TAPCELL_TCL = flow/tapcell.tcl
+export PDN_TCL = flow/pdn.tcl
+
+# Placement; the scan chains are stitched after global placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+export TNS_END_PERCENT = 100
+
+# Routing layers: signals stay on M2 to M7
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,33 @@
+# Power grid
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid: M1/M2 rails and M5/M6 straps over cells and SRAMs; the M9 straps become the
+# block's supply pins
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# Mesh under the bumps, with M7 straps to join M6 and M8: each rail every 12.8 um, VDD and VSS evenly interleaved, so that any bump of the
+# 50 um array lands on a strap of its own net
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 5.856 -pitch 12.8 -offset 3.2
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.8 -pitch 12.8 -offset 3.2
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.8 -pitch 12.8 -offset 3.2
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The default via arrays break the V6 and V8 spacing rules, so the cuts get a wider pitch.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# SRAMs: their M4 bars join the M5 straps that cross them
+define_pdn_grid -name sram -voltage_domains CORE -macro -default -halo 2.0
+add_pdn_connect -grid sram -layers {M4 M5}

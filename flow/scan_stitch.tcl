@@ -1,0 +1,133 @@
+# Scan stitch after global placement
+source [file join [file dirname [info script]] scan.tcl]
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set chain_count 16
+set scan_clocks {clk aclk}
+set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
+set port_buffer [$db findMaster BUFx2_ASAP7_75t_L]
+
+proc salu_centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Scan flops by clock, with their places
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set clock [salu_clock_root [$inst findITerm CLK]]
+  if {$clock ni $scan_clocks} { error "salu scan: [$inst getName] is clocked by '$clock'" }
+  dict lappend flops $clock [list {*}[salu_centre $inst] $inst]
+}
+
+# Serpentine order over strips of equal width, west to east, south to north in even strips and
+# back in odd ones, first the flops of clk and then those of aclk. The order is cut into
+# chains of equal length, so only one chain passes from clk to aclk.
+set die [$block getDieArea]
+set strip_width [expr {([$die xMax] - [$die xMin]) / double($chain_count)}]
+set order {}
+foreach clock $scan_clocks {
+  if {![dict exists $flops $clock]} continue
+  set strips {}
+  foreach flop [dict get $flops $clock] {
+    set strip [expr {min($chain_count - 1, int(([lindex $flop 0] - [$die xMin]) / $strip_width))}]
+    dict lappend strips $strip $flop
+  }
+  foreach strip [lsort -integer [dict keys $strips]] {
+    set direction [expr {$strip % 2 ? "-decreasing" : "-increasing"}]
+    foreach flop [lsort -integer $direction -index 1 [dict get $strips $strip]] {
+      lappend order [list $clock [lindex $flop 2]]
+    }
+  }
+}
+
+# A chain must not end on the first stage of a synchronizer, whose data come from a flop of
+# another clock.
+proc salu_first_stage {inst clock} {
+  set net [[$inst findITerm D] getNet]
+  foreach term [$net getITerms] {
+    if {![$term isOutputSignal]} continue
+    set driver [$term getInst]
+    if {[$driver findITerm CLK] ne "NULL" && [salu_clock_root [$driver findITerm CLK]] ne $clock} { return 1 }
+  }
+  return 0
+}
+
+proc salu_new_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType SIGNAL
+  return $net
+}
+
+proc salu_place_near {inst other} {
+  set box [$other getBBox]
+  $inst setLocation [$box xMin] [$box yMin]
+  $inst setPlacementStatus PLACED
+}
+
+set total [llength $order]
+set lockups 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set first [expr {$chain * $total / $chain_count}]
+  set last [expr {($chain + 1) * $total / $chain_count - 1}]
+  set members [lrange $order $first $last]
+  lassign [lindex $members end] clock tail
+  if {[salu_first_stage $tail $clock]} {
+    set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
+  }
+
+  # scan_in through its buffer
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set in_net [$port getNet]
+  if {$in_net eq "NULL"} {
+    set in_net [salu_new_net "scan_in\[$chain\]"]
+    $port connect $in_net
+  }
+  set head_inst [lindex $members 0 1]
+  set buffer [odb::dbInst_create $block $port_buffer "scan_in_buffer_$chain"]
+  [$buffer findITerm A] connect $in_net
+  set previous_net [salu_new_net "scan_in_buffered_$chain"]
+  [$buffer findITerm Y] connect $previous_net
+  salu_place_near $buffer $head_inst
+  set previous_clock [lindex $members 0 0]
+  set previous_inst $head_inst
+
+  # Flops join QN to SI, so each chain inverts at every flop. A lockup latch on the clock
+  # of the flop before it sits wherever the chain changes clock.
+  foreach member $members {
+    lassign $member clock inst
+    if {$clock ne $previous_clock} {
+      set latch [odb::dbInst_create $block $lockup_master "scan_lockup_$lockups"]
+      [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
+      [$latch findITerm D] connect $previous_net
+      set previous_net [salu_new_net "scan_lockup_net_$lockups"]
+      [$latch findITerm Q] connect $previous_net
+      salu_place_near $latch $previous_inst
+      incr lockups
+    }
+    [$inst findITerm SI] connect $previous_net
+    set previous_net [[$inst findITerm QN] getNet]
+    set previous_clock $clock
+    set previous_inst $inst
+  }
+
+  # scan_out through its buffer, in place of the tie cell that the netlist left on the port
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set out_net [$port getNet]
+  foreach term [$out_net getITerms] {
+    if {![$term isOutputSignal]} continue
+    set tie [$term getInst]
+    if {![string match TIELO* [[$tie getMaster] getName]]} { error "salu scan: [$port getName] is driven by [$tie getName]" }
+    odb::dbInst_destroy $tie
+  }
+  set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $previous_net
+  [$buffer findITerm Y] connect $out_net
+  salu_place_near $buffer $previous_inst
+  puts "salu scan: chain $chain holds [llength $members] flops"
+}
+
+global_connect
+puts "salu scan: $total flops in $chain_count chains, $lockups lockup latches"
