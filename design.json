@@ -15,6 +15,7 @@
     "rtl/salu_reset_sync.sv",
     "rtl/salu_result.sv",
     "rtl/salu_scalar.sv",
+    "rtl/salu_scan_mux.sv",
     "rtl/salu_sram.sv",
     "rtl/salu_sync_bit.sv",
     "rtl/salu_tap.sv",

@@ -190,7 +190,8 @@ Control and status port
 The port is a registered AXI4-Lite slave. It handles one write and one read at a
 time, and the two channels are independent, so a read and a write can be taken on
 the same edge. The master must hold a valid high until its handshake, as AXI
-requires.
+requires. The readies come straight from flops, so they fall on the first
+``aclk`` edge after ``aresetn`` or ``rst_n`` asserts rather than at once.
 
 .. list-table::
    :header-rows: 1

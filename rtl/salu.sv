@@ -78,6 +78,7 @@ module salu #(
 
   // collector
   logic                 hold_issue;
+  logic                 bist_request;
   logic                 issued;
   logic [3:0]           flag_warp;
   logic [3:0][5:0]      flag_register;
@@ -87,10 +88,8 @@ module salu #(
   logic [2:0][7:0]      alloc_row;
   logic [LANES-1:0]     alloc_mask;
   logic [3:0][3:0][2:0] grant_vector;
-  logic [3:0]           request_vector;
-  logic [3:0]           request_uniform;
-  logic [3:0]           uniform_read;
-  logic [3:0][7:0]      uniform_row;
+  logic [3:0][3:0][2:0] grant_uniform;
+  logic [3:0][2:0][7:0] entry_row;
   logic                 conflict;
   logic [3:0]           head_entry;
   logic                 head_complete;
@@ -131,10 +130,9 @@ module salu #(
   logic             result_active;
   logic             error_unexpected;
   logic             error_mask;
-  logic             commit_load;
+  logic             commit_data_load;
   logic [15:0]      commit_slot;
   logic             commit_scalar;
-  logic [31:0]      commit_value;
   logic [3:0]       commit_vector;
   logic [3:0]       commit_uniform;
   logic [3:0]       commit_enable;
@@ -160,8 +158,6 @@ module salu #(
   logic [3:0]  scalar_out_slot;
 
   // SRAMs
-  logic [3:0]                 vector_active;
-  logic [3:0]                 uniform_active;
   logic [3:0][31:0]           uniform_rdata;
   logic [3:0][3:0][WIDTH-1:0] group_read_data;
   logic [3:0][WIDTH-1:0]      group_write_data;
@@ -229,6 +225,7 @@ module salu #(
     .sched_mask      (sched_mask),
     .sched_warp      (sched_warp),
     .hold_issue      (hold_issue),
+    .bist_request    (bist_request),
     .issued          (issued),
     .flag_warp       (flag_warp),
     .flag_register   (flag_register),
@@ -240,10 +237,8 @@ module salu #(
     .commit_vector   (commit_vector),
     .commit_uniform  (commit_uniform),
     .grant_vector    (grant_vector),
-    .request_vector  (request_vector),
-    .request_uniform (request_uniform),
-    .uniform_read    (uniform_read),
-    .uniform_row     (uniform_row),
+    .grant_uniform   (grant_uniform),
+    .entry_row       (entry_row),
     .uniform_rdata   (uniform_rdata),
     .conflict        (conflict),
     .head_entry      (head_entry),
@@ -359,10 +354,9 @@ module salu #(
     .scalar_valid         (scalar_out_valid),
     .scalar_slot          (scalar_out_slot),
     .scalar_result        (scalar_out_result),
-    .commit_load          (commit_load),
+    .commit_data_load     (commit_data_load),
     .commit_slot          (commit_slot),
     .commit_scalar        (commit_scalar),
-    .commit_value         (commit_value),
     .commit_vector        (commit_vector),
     .commit_uniform       (commit_uniform),
     .commit_enable        (commit_enable),
@@ -380,10 +374,6 @@ module salu #(
     .sched_wb_warp        (sched_wb_warp),
     .sched_wb_dst         (sched_wb_dst)
   );
-
-  // SRAM clock enables
-  assign vector_active  = request_vector | commit_vector | {4{bist_active}};
-  assign uniform_active = request_uniform | commit_uniform | {4{bist_active}};
 
   // lane groups
   for (genvar group = 0; group < 4; group++) begin : g_group
@@ -412,7 +402,6 @@ module salu #(
       .lane_op_src0     (lane_op_src0[group*WIDTH +: WIDTH]),
       .lane_op_src1     (lane_op_src1[group*WIDTH +: WIDTH]),
       .lane_op_src2     (lane_op_src2[group*WIDTH +: WIDTH]),
-      .sram_active      (vector_active),
       .commit_vector    (commit_vector),
       .commit_enable    (commit_enable[group]),
       .commit_write     (commit_write[group]),
@@ -439,10 +428,10 @@ module salu #(
       .lane_res_valid    (lane_res_valid),
       .lane_res_data     (lane_res_data[group*WIDTH +: WIDTH]),
       .result_write      (result_write),
-      .commit_load       (commit_load),
+      .commit_data_load  (commit_data_load),
       .commit_slot       (commit_slot),
       .commit_scalar     (commit_scalar),
-      .commit_value      (commit_value),
+      .commit_value      (commit_data),
       .commit_lanes      (commit_lanes[group*LANES/4 +: LANES/4]),
       .commit_old_scalar (commit_old_scalar),
       .commit_bank       (commit_bank),
@@ -457,9 +446,8 @@ module salu #(
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .sram_active    (uniform_active),
-    .read           (uniform_read),
-    .read_row       (uniform_row),
+    .grant          (grant_uniform),
+    .entry_row      (entry_row),
     .read_data      (uniform_rdata),
     .commit_uniform (commit_uniform),
     .commit_write   (commit_uniform_write),
@@ -509,6 +497,11 @@ module salu #(
   end
 
   assign bist_clock_enable = (bist_start_sync ^ bist_start_seen) | hold_issue | ~core_rst_n;
+
+  // The start request closes the scheduler port itself, on the edge where
+  // hold_issue rises. sched_ready is a register, and an instruction taken an
+  // edge later could slip past the drain check.
+  assign bist_request = bist_start_sync & ~bist_start_seen;
 
   salu_clock_gate u_gate_bist (
     .clk         (clk),

@@ -1,29 +1,25 @@
 // Bank arbitration for the collector. Each vector bank and each uniform SRAM
 // goes first to the commit, then to the oldest entry that asks for it, and
 // within that entry to the lowest source number. A request that loses stays
-// up and asks again in the next cycle.
+// up and asks again in the next cycle. Entry ages and each source's target
+// SRAM come in as registers, so that only the priority logic is left here.
 module salu_arbiter (
-  input  logic [1:0]           head,
+  input  logic [3:0][3:0]      older,
   input  logic [3:0][2:0]      need,
-  input  logic [3:0][2:0]      flagged,
-  input  logic [3:0][2:0][1:0] bank,
+  input  logic [3:0][2:0][7:0] target,
   input  logic [3:0]           commit_vector,
   input  logic [3:0]           commit_uniform,
   output logic [3:0][3:0][2:0] grant_vector,
   output logic [3:0][3:0][2:0] grant_uniform,
   output logic [3:0][2:0]      granted,
-  output logic [3:0]           request_vector,
-  output logic [3:0]           request_uniform,
   output logic                 conflict
 );
 
-  logic [3:0][1:0]      age;
-  logic [3:0][3:0]      older;
   logic [3:0][3:0][2:0] want_vector;
   logic [3:0][3:0][2:0] want_uniform;
 
-  // Pick the oldest entry, then the lowest source. older[entry][other] is
-  // set when other was accepted before entry.
+  // Pick the oldest entry, then the lowest source. older_than[entry][other]
+  // is set when other was accepted before entry.
   function automatic logic [3:0][2:0] oldest_first(
     input logic [3:0][2:0] want,
     input logic [3:0][3:0] older_than,
@@ -44,25 +40,13 @@ module salu_arbiter (
     return grant;
   endfunction
 
-  // entry age from the head
-  always_comb begin
-    for (int entry = 0; entry < 4; entry++) begin
-      age[entry] = 2'(entry) - head;
-    end
-    for (int entry = 0; entry < 4; entry++) begin
-      for (int other = 0; other < 4; other++) begin
-        older[entry][other] = age[other] < age[entry];
-      end
-    end
-  end
-
-  // requests by resource
+  // requests by resource, target bits 3:0 the vector banks and 7:4 the uniform SRAMs
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       for (int entry = 0; entry < 4; entry++) begin
         for (int source = 0; source < 3; source++) begin
-          want_vector[b][entry][source]  = need[entry][source] & ~flagged[entry][source] & (bank[entry][source] == 2'(b));
-          want_uniform[b][entry][source] = need[entry][source] & flagged[entry][source] & (bank[entry][source] == 2'(b));
+          want_vector[b][entry][source]  = need[entry][source] & target[entry][source][b];
+          want_uniform[b][entry][source] = need[entry][source] & target[entry][source][4+b];
         end
       end
     end
@@ -70,10 +54,8 @@ module salu_arbiter (
 
   // grants
   for (genvar b = 0; b < 4; b++) begin : g_bank
-    assign grant_vector[b]    = oldest_first(want_vector[b], older, commit_vector[b]);
-    assign grant_uniform[b]   = oldest_first(want_uniform[b], older, commit_uniform[b]);
-    assign request_vector[b]  = |want_vector[b];
-    assign request_uniform[b] = |want_uniform[b];
+    assign grant_vector[b]  = oldest_first(want_vector[b], older, commit_vector[b]);
+    assign grant_uniform[b] = oldest_first(want_uniform[b], older, commit_uniform[b]);
   end
 
   always_comb begin

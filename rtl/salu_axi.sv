@@ -54,9 +54,6 @@ module salu_axi #(
 
   localparam logic [31:0] ID_VALUE = {16'h0001, 16'(LANES)};
 
-  logic        core_ready;
-  logic        write_ready;
-  logic        read_ready;
   logic        write_accept;
   logic        read_accept;
   logic        write_known;
@@ -67,33 +64,22 @@ module salu_axi #(
   logic        write_flag;
   logic        write_seen;
 
-  // Core reset as seen from aclk, sampled as data since the clocks are
-  // synchronous. The ready outputs fall at the first aclk edge after a core
-  // reset asserts rather than at once, because a path from the clk domain
-  // straight to the ports would not meet their output delay.
-  always_ff @(posedge aclk) begin
-    if (!arst_n)
-      core_ready <= 1'b0;
-    else
-      core_ready <= core_rst_n;
-  end
-
-  // handshakes
-  assign axi_awready  = write_ready && core_ready && arst_n;
-  assign axi_wready   = axi_awready;
-  assign axi_arready  = read_ready && core_ready && arst_n;
-  assign write_accept = axi_awready && axi_awvalid && axi_wvalid;
-  assign read_accept  = axi_arready && axi_arvalid;
-
+  // Ready flops. Nothing sits between them and their ports, so both resets
+  // act on the flops and a ready falls on the first aclk edge after a reset
+  // asserts. core_rst_n is sampled as data because the clocks are synchronous.
   always_ff @(posedge aclk) begin
     if (!arst_n) begin
-      write_ready <= 1'b0;
-      read_ready  <= 1'b0;
+      axi_awready <= 1'b0;
+      axi_arready <= 1'b0;
     end else begin
-      write_ready <= !write_ready && axi_awvalid && axi_wvalid && !axi_bvalid && core_ready;
-      read_ready  <= !read_ready && axi_arvalid && !axi_rvalid && core_ready;
+      axi_awready <= !axi_awready && axi_awvalid && axi_wvalid && !axi_bvalid && core_rst_n;
+      axi_arready <= !axi_arready && axi_arvalid && !axi_rvalid && core_rst_n;
     end
   end
+
+  assign axi_wready   = axi_awready;
+  assign write_accept = axi_awready && axi_awvalid && axi_wvalid;
+  assign read_accept  = axi_arready && axi_arvalid;
 
   // Address decode. The map holds the eight words from 0x000 to 0x01C, and
   // an offset inside a word is not in it, so it answers SLVERR.

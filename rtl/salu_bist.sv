@@ -128,12 +128,14 @@ module salu_bist (
         end
       end
 
-      // The last read reaches the macro one cycle after it leaves the
-      // sequencer, its data is compared one cycle later and the fail bit is
-      // settled one after that, so we wait three cycles.
+      // The last read enters the operation registers on the edge where
+      // finishing rises. It takes an edge into each collar's input register,
+      // one into the macro and one into the fail bit, so we set done on the
+      // fourth edge. active holds until then, because it also keeps the
+      // collars' clock gates open.
       if (finishing) begin
         tail <= tail + 2'd1;
-        if (tail == 2'd2) begin
+        if (tail == 2'd3) begin
           finishing  <= 1'b0;
           active     <= 1'b0;
           hold_issue <= 1'b0;

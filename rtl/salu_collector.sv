@@ -1,9 +1,10 @@
-// Allocation register, flag stage and the control half of the four collector
-// entries. An accepted instruction waits in the allocation register until an
-// entry is free; moving in, it looks up the flags of its sources and turns each
-// used source into a bank request. Entries fill and drain in acceptance order
-// as a ring, so the head is always the oldest. The operand data sits in the
-// lane groups, which keep their own copy of the row addresses.
+// Allocation queue, flag stage and the control half of the four collector
+// entries. An accepted instruction waits in a two-place queue, and an entry
+// freed on an edge takes the head of the queue on that same edge, looking up
+// its flags and turning each used source into a bank request. Grants are
+// registered in the lane groups and the uniform bank, which address the SRAMs
+// a cycle later, and entries drain in acceptance order as a ring. The operand
+// data and a copy of the row addresses sit in the lane groups.
 module salu_collector #(
   parameter int LANES = 16
 ) (
@@ -21,6 +22,7 @@ module salu_collector #(
   input  logic [LANES-1:0]     sched_mask,
   input  logic [3:0]           sched_warp,
   input  logic                 hold_issue,
+  input  logic                 bist_request,
   output logic                 issued,
 
   // flag lookup for sources 0 to 2 and the destination
@@ -38,10 +40,8 @@ module salu_collector #(
   input  logic [3:0]           commit_vector,
   input  logic [3:0]           commit_uniform,
   output logic [3:0][3:0][2:0] grant_vector,
-  output logic [3:0]           request_vector,
-  output logic [3:0]           request_uniform,
-  output logic [3:0]           uniform_read,
-  output logic [3:0][7:0]      uniform_row,
+  output logic [3:0][3:0][2:0] grant_uniform,
+  output logic [3:0][2:0][7:0] entry_row,
   input  logic [3:0][31:0]     uniform_rdata,
   output logic                 conflict,
 
@@ -63,7 +63,7 @@ module salu_collector #(
   localparam logic [7:0] OP_MOV = 8'h01;
   localparam logic [7:0] OP_MUL = 8'h0A;
 
-  // allocation register
+  // allocation queue, head
   logic             allocation_valid;
   logic [7:0]       allocation_opcode;
   logic [2:0][5:0]  allocation_source;
@@ -71,13 +71,23 @@ module salu_collector #(
   logic [LANES-1:0] allocation_mask;
   logic [3:0]       allocation_warp;
 
+  // allocation queue, second place
+  logic             spare_valid;
+  logic [7:0]       spare_opcode;
+  logic [2:0][5:0]  spare_source;
+  logic [5:0]       spare_dst;
+  logic [LANES-1:0] spare_mask;
+  logic [3:0]       spare_warp;
+
   // entries
   logic [3:0]            entry_valid;
   logic [3:0][2:0]       entry_need;
-  logic [3:0][2:0]       entry_wait;
+  logic [3:0][2:0]       entry_granted;
+  logic [3:0][2:0]       entry_reading;
   logic [3:0][2:0]       entry_flagged;
   logic [3:0][2:0][1:0]  entry_bank;
-  logic [3:0][2:0][7:0]  entry_row;
+  logic [3:0][2:0][7:0]  entry_target;
+  logic [3:0][3:0]       entry_older;
   logic [3:0][7:0]       entry_opcode;
   logic [3:0][LANES-1:0] entry_mask;
   logic [3:0][3:0]       entry_warp;
@@ -89,34 +99,74 @@ module salu_collector #(
 
   logic                 accept;
   logic                 entry_free;
+  logic                 head_load;
+  logic                 spare_next;
   logic [2:0]           used;
   logic [2:0][1:0]      source_bank;
-  logic [3:0][3:0][2:0] grant_uniform;
+  logic [2:0][7:0]      source_target;
   logic [3:0][2:0]      granted;
   logic                 refused;
 
+  // age of every entry against every other, for a ring whose oldest is first
+  function automatic logic [3:0][3:0] ages(input logic [1:0] first);
+    logic [3:0][3:0] older;
+    for (int entry = 0; entry < 4; entry++) begin
+      for (int other = 0; other < 4; other++) begin
+        older[entry][other] = 2'(other - first) < 2'(entry - first);
+      end
+    end
+    return older;
+  endfunction
+
   // scheduler handshake
-  assign entry_free  = ~&entry_valid;
-  assign sched_ready = rst_n & ~hold_issue & (~allocation_valid | entry_free);
-  assign accept      = sched_valid & sched_ready;
-  assign alloc       = allocation_valid & entry_free;
+  assign accept     = sched_valid & sched_ready;
+  assign entry_free = ~&entry_valid | select;
+  assign alloc      = allocation_valid & entry_free;
+  assign head_load  = ~allocation_valid | alloc;
+
+  // We register sched_ready and set it only when the queue will keep a free
+  // place whatever the next edge brings. An accepted instruction therefore
+  // always finds room.
+  assign spare_next = ~head_load & (spare_valid | accept);
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       allocation_valid <= 1'b0;
-    else if (accept)
-      allocation_valid <= 1'b1;
-    else if (alloc)
-      allocation_valid <= 1'b0;
+      spare_valid      <= 1'b0;
+      sched_ready      <= 1'b0;
+    end else begin
+      if (head_load)
+        allocation_valid <= spare_valid | accept;
+      spare_valid <= spare_next;
+      sched_ready <= ~hold_issue & ~bist_request & ~spare_next;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
-      allocation_opcode <= sched_opcode;
-      allocation_source <= {sched_src2, sched_src1, sched_src0};
-      allocation_dst    <= sched_dst;
-      allocation_mask   <= sched_mask;
-      allocation_warp   <= sched_warp;
+    if (accept && !head_load) begin
+      spare_opcode <= sched_opcode;
+      spare_source <= {sched_src2, sched_src1, sched_src0};
+      spare_dst    <= sched_dst;
+      spare_mask   <= sched_mask;
+      spare_warp   <= sched_warp;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      if (spare_valid) begin
+        allocation_opcode <= spare_opcode;
+        allocation_source <= spare_source;
+        allocation_dst    <= spare_dst;
+        allocation_mask   <= spare_mask;
+        allocation_warp   <= spare_warp;
+      end else begin
+        allocation_opcode <= sched_opcode;
+        allocation_source <= {sched_src2, sched_src1, sched_src0};
+        allocation_dst    <= sched_dst;
+        allocation_mask   <= sched_mask;
+        allocation_warp   <= sched_warp;
+      end
     end
   end
 
@@ -137,11 +187,16 @@ module salu_collector #(
       used = 3'b111;
   end
 
-  // register to flag, bank and row
+  // register to flag, bank, row and target SRAM
   for (genvar source = 0; source < 3; source++) begin : g_source
     assign flag_register[source] = allocation_source[source];
     assign source_bank[source]   = allocation_source[source][1:0] + allocation_warp[1:0];
     assign alloc_row[source]     = {allocation_warp, allocation_source[source][5:2]};
+
+    for (genvar b = 0; b < 4; b++) begin : g_target
+      assign source_target[source][b]     = ~flag_value[source] & (source_bank[source] == 2'(b));
+      assign source_target[source][4 + b] = flag_value[source] & (source_bank[source] == 2'(b));
+    end
   end
 
   assign flag_warp        = allocation_warp;
@@ -152,25 +207,31 @@ module salu_collector #(
     assign alloc_entry[entry] = alloc & (tail == 2'(entry));
   end
 
-  // entry control
+  // Entry control. With the ring full, tail equals head, and the entry that
+  // select frees is refilled on the same edge. The allocation is therefore
+  // applied last.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      entry_valid <= '0;
-      entry_need  <= '0;
-      entry_wait  <= '0;
-      head        <= '0;
-      tail        <= '0;
+      entry_valid   <= '0;
+      entry_need    <= '0;
+      entry_granted <= '0;
+      entry_reading <= '0;
+      entry_older   <= ages(2'd0);
+      head          <= '0;
+      tail          <= '0;
     end else begin
-      entry_need <= entry_need & ~granted;
-      entry_wait <= granted;
+      entry_need    <= entry_need & ~granted;
+      entry_granted <= granted;
+      entry_reading <= entry_granted;
+      if (select) begin
+        entry_valid[head] <= 1'b0;
+        entry_older       <= ages(head + 2'd1);
+        head              <= head + 2'd1;
+      end
       if (alloc) begin
         entry_valid[tail] <= 1'b1;
         entry_need[tail]  <= used;
         tail              <= tail + 2'd1;
-      end
-      if (select) begin
-        entry_valid[head] <= 1'b0;
-        head              <= head + 2'd1;
       end
     end
   end
@@ -179,6 +240,7 @@ module salu_collector #(
     if (alloc) begin
       entry_flagged[tail]  <= flag_value[2:0] & used;
       entry_bank[tail]     <= source_bank;
+      entry_target[tail]   <= source_target;
       entry_row[tail]      <= alloc_row;
       entry_opcode[tail]   <= allocation_opcode;
       entry_mask[tail]     <= allocation_mask;
@@ -190,18 +252,15 @@ module salu_collector #(
 
   // bank arbitration
   salu_arbiter u_arbiter (
-    .head            (head),
-    .need            (entry_need),
-    .flagged         (entry_flagged),
-    .bank            (entry_bank),
-    .commit_vector   (commit_vector),
-    .commit_uniform  (commit_uniform),
-    .grant_vector    (grant_vector),
-    .grant_uniform   (grant_uniform),
-    .granted         (granted),
-    .request_vector  (request_vector),
-    .request_uniform (request_uniform),
-    .conflict        (refused)
+    .older          (entry_older),
+    .need           (entry_need),
+    .target         (entry_target),
+    .commit_vector  (commit_vector),
+    .commit_uniform (commit_uniform),
+    .grant_vector   (grant_vector),
+    .grant_uniform  (grant_uniform),
+    .granted        (granted),
+    .conflict       (refused)
   );
 
   always_ff @(posedge clk) begin
@@ -211,26 +270,13 @@ module salu_collector #(
       conflict <= refused;
   end
 
-  // A flagged source's word arrives in the cycle after its grant and is kept
+  // A flagged source's word arrives two cycles after its grant and is kept
   // here as a scalar. The lane port register expands it into every lane.
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < 4; entry++) begin
       for (int source = 0; source < 3; source++) begin
-        if (entry_wait[entry][source] && entry_flagged[entry][source])
+        if (entry_reading[entry][source] && entry_flagged[entry][source])
           entry_scalar[entry][source] <= uniform_rdata[entry_bank[entry][source]];
-      end
-    end
-  end
-
-  // uniform SRAM read addresses, from the centre's row copy
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      uniform_read[b] = |grant_uniform[b];
-      uniform_row[b]  = '0;
-      for (int entry = 0; entry < 4; entry++) begin
-        for (int source = 0; source < 3; source++) begin
-          uniform_row[b] = uniform_row[b] | ({8{grant_uniform[b][entry][source]}} & entry_row[entry][source]);
-        end
       end
     end
   end
@@ -240,7 +286,7 @@ module salu_collector #(
     assign head_entry[entry] = head == 2'(entry);
   end
 
-  assign head_complete = entry_valid[head] & ~|entry_need[head] & ~|entry_wait[head];
+  assign head_complete = entry_valid[head] & ~|entry_need[head] & ~|entry_granted[head] & ~|entry_reading[head];
   assign head_opcode   = entry_opcode[head];
   assign head_mask     = entry_mask[head];
   assign head_warp     = entry_warp[head];

@@ -1,8 +1,9 @@
 // One lane group's column: its four vector SRAMs, one per bank, a copy of the
 // collector entries' row addresses and masks, the crossbar into the entries,
-// the dispatch and lane port registers and the first detector stage. Only the
-// grants, the commit controls, the scalars of flagged sources and a few enables
-// come in from the centre, so the address path to the SRAMs stays in the column.
+// the dispatch and lane port registers and the first detector stage. The
+// grants and the commit controls from the centre are registered here, and the
+// SRAM address, enable and write are decoded from those registers in the next
+// cycle, so every path to the macros starts inside the column.
 module salu_group #(
   parameter int LANES = 16
 ) (
@@ -36,7 +37,6 @@ module salu_group #(
   output logic [LANES*8-1:0]          lane_op_src2,
 
   // commit
-  input  logic [3:0]                  sram_active,
   input  logic [3:0]                  commit_vector,
   input  logic                        commit_enable,
   input  logic                        commit_write,
@@ -68,7 +68,11 @@ module salu_group #(
   logic [3:0][2:0][7:0]       entry_row;
   logic [3:0][LPG-1:0]        entry_mask;
   logic [3:0][2:0][WIDTH-1:0] entry_data;
-  logic [3:0][3:0][2:0]       grant_vector_q;
+  logic [3:0][3:0][2:0]       grant_address;
+  logic [3:0][3:0][2:0]       grant_read;
+  logic [3:0]                 access_commit;
+  logic                       access_write;
+  logic [7:0]                 access_row;
   logic [3:0][2:0]            capture;
   logic [3:0][2:0][WIDTH-1:0] capture_data;
 
@@ -101,10 +105,11 @@ module salu_group #(
     .gated_clk   (dispatch_clk)
   );
 
-  // One gate per SRAM pair (banks 0 and 1, banks 2 and 3). It also opens in
-  // scan mode so that the collars' bypass registers capture on every edge.
+  // One gate per SRAM pair (banks 0 and 1, banks 2 and 3), open for the
+  // cycle's accesses. It also opens in scan mode so that the collars' bypass
+  // registers capture on every edge.
   for (genvar pair = 0; pair < 2; pair++) begin : g_pair
-    assign sram_clock_enable[pair] = sram_active[2*pair] | sram_active[2*pair+1] | scan_mode | ~rst_n;
+    assign sram_clock_enable[pair] = sram_ce[2*pair] | sram_ce[2*pair+1] | bist_active | scan_mode | ~rst_n;
 
     salu_clock_gate u_gate_sram (
       .clk         (clk),
@@ -124,15 +129,40 @@ module salu_group #(
     end
   end
 
+  // grant and commit registers
+  always_ff @(posedge entry_clk) begin
+    if (!rst_n) begin
+      grant_address <= '0;
+      grant_read    <= '0;
+    end else begin
+      grant_address <= grant_vector;
+      grant_read    <= grant_address;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      access_commit <= '0;
+      access_write  <= 1'b0;
+    end else begin
+      access_commit <= commit_vector & {4{commit_enable}};
+      access_write  <= commit_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    access_row <= commit_row;
+  end
+
   // SRAM controls. The arbiter gives no grant for a bank that the commit holds.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      sram_ce[b]   = (commit_vector[b] & commit_enable) | |grant_vector[b];
-      sram_we[b]   = commit_vector[b] & commit_write;
-      sram_addr[b] = {8{commit_vector[b]}} & commit_row;
+      sram_ce[b]   = access_commit[b] | |grant_address[b];
+      sram_we[b]   = access_commit[b] & access_write;
+      sram_addr[b] = {8{access_commit[b]}} & access_row;
       for (int entry = 0; entry < 4; entry++) begin
         for (int source = 0; source < 3; source++) begin
-          sram_addr[b] = sram_addr[b] | ({8{grant_vector[b][entry][source]}} & entry_row[entry][source]);
+          sram_addr[b] = sram_addr[b] | ({8{grant_address[b][entry][source]}} & entry_row[entry][source]);
         end
       end
     end
@@ -162,15 +192,6 @@ module salu_group #(
     );
   end
 
-  // grants that read in this cycle capture in the next
-  always_ff @(posedge entry_clk) begin
-    if (!rst_n) begin
-      grant_vector_q <= '0;
-    end else begin
-      grant_vector_q <= grant_vector;
-    end
-  end
-
   // crossbar into the entries, 4:1 by bank
   always_comb begin
     for (int entry = 0; entry < 4; entry++) begin
@@ -178,8 +199,8 @@ module salu_group #(
         capture[entry][source]      = 1'b0;
         capture_data[entry][source] = '0;
         for (int b = 0; b < 4; b++) begin
-          capture[entry][source]      = capture[entry][source] | grant_vector_q[b][entry][source];
-          capture_data[entry][source] = capture_data[entry][source] | ({WIDTH{grant_vector_q[b][entry][source]}} & read_data[b]);
+          capture[entry][source]      = capture[entry][source] | grant_read[b][entry][source];
+          capture_data[entry][source] = capture_data[entry][source] | ({WIDTH{grant_read[b][entry][source]}} & read_data[b]);
         end
       end
     end

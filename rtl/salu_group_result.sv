@@ -1,7 +1,9 @@
 // Write side of one lane group: the lane result register, the group's part of
 // the 16 result slots, the commit data register and the merge into the SRAM
-// write word. Lanes outside the write mask take the old value, read either
-// from the group's own SRAM or, for a flagged destination, from the uniform bank.
+// write word. The commit data and the merge controls load a cycle after the
+// commit register, when the group's SRAMs are accessed. Lanes outside the
+// write mask take the old value, read either from the group's own SRAM or, for
+// a flagged destination, from the uniform bank.
 module salu_group_result #(
   parameter int LANES = 16
 ) (
@@ -15,8 +17,8 @@ module salu_group_result #(
   input  logic [LANES*8-1:0]      lane_res_data,
   input  logic [15:0]             result_write,
 
-  // commit register load
-  input  logic                    commit_load,
+  // commit data load
+  input  logic                    commit_data_load,
   input  logic [15:0]             commit_slot,
   input  logic                    commit_scalar,
   input  logic [31:0]             commit_value,
@@ -39,6 +41,9 @@ module salu_group_result #(
   logic [15:0][WIDTH-1:0] slot_data;
   logic [WIDTH-1:0]       load_data;
   logic [WIDTH-1:0]       commit_data;
+  logic [LPG-1:0]         write_lanes;
+  logic                   write_old_scalar;
+  logic [3:0]             write_bank;
   logic [WIDTH-1:0]       old_vector;
   logic [31:0]            old_scalar;
 
@@ -74,8 +79,12 @@ module salu_group_result #(
   end
 
   always_ff @(posedge result_clk) begin
-    if (commit_load)
-      commit_data <= commit_scalar ? {LPG{commit_value}} : load_data;
+    if (commit_data_load) begin
+      commit_data      <= commit_scalar ? {LPG{commit_value}} : load_data;
+      write_lanes      <= commit_lanes;
+      write_old_scalar <= commit_old_scalar;
+      write_bank       <= commit_bank;
+    end
   end
 
   // old values for the lanes outside the mask
@@ -83,15 +92,15 @@ module salu_group_result #(
     old_vector = '0;
     old_scalar = '0;
     for (int b = 0; b < 4; b++) begin
-      old_vector = old_vector | ({WIDTH{commit_bank[b]}} & read_data[b]);
-      old_scalar = old_scalar | ({32{commit_bank[b]}} & uniform_rdata[b]);
+      old_vector = old_vector | ({WIDTH{write_bank[b]}} & read_data[b]);
+      old_scalar = old_scalar | ({32{write_bank[b]}} & uniform_rdata[b]);
     end
   end
 
   // merge
   for (genvar lane = 0; lane < LPG; lane++) begin : g_lane
-    assign write_data[32*lane +: 32] = commit_lanes[lane] ? commit_data[32*lane +: 32]
-                                     : commit_old_scalar ? old_scalar
+    assign write_data[32*lane +: 32] = write_lanes[lane] ? commit_data[32*lane +: 32]
+                                     : write_old_scalar ? old_scalar
                                      : old_vector[32*lane +: 32];
   end
 

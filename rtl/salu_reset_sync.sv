@@ -21,6 +21,11 @@ module salu_reset_sync (
   end
 
   // scan takes the reset straight from the port
-  assign rst_n = scan_mode ? reset_n : sync;
+  salu_scan_mux u_bypass (
+    .scan_mode        (scan_mode),
+    .scan_value       (reset_n),
+    .functional_value (sync),
+    .value            (rst_n)
+  );
 
 endmodule

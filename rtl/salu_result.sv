@@ -1,9 +1,11 @@
 // Result slots and in-order commit. Every dispatched instruction takes the next
 // of 16 slots; lane results fill the oldest slot that waits for the lanes, and
 // scalar results fill their own slot. The oldest filled slot is loaded into the
-// commit register, which holds its bank for one cycle, or two when a split group
-// or a flagged destination must be read first. Its last cycle frees the slot,
-// updates the flag and reports the write on the retire port.
+// commit register, which holds its bank in arbitration for one cycle, or two
+// when a split group or a flagged destination must be read first, and the lane
+// groups and the uniform bank access the SRAMs a cycle later. The last cycle
+// frees the slot, and the flag update and the retire report follow the last
+// SRAM write.
 module salu_result #(
   parameter int LANES = 16
 ) (
@@ -37,11 +39,10 @@ module salu_result #(
   input  logic [3:0]       scalar_slot,
   input  logic [31:0]      scalar_result,
 
-  // commit register load, to the lane groups
-  output logic             commit_load,
+  // commit data load, to the lane groups
+  output logic             commit_data_load,
   output logic [15:0]      commit_slot,
   output logic             commit_scalar,
-  output logic [31:0]      commit_value,
 
   // commit in the current cycle
   output logic [3:0]       commit_vector,
@@ -103,6 +104,14 @@ module salu_result #(
   logic [3:0] commit_second_enable;
   logic       commit_set_flag;
   logic       commit_clear_flag;
+  logic       commit_load;
+
+  // retire, in step with the last SRAM access
+  logic       retire_valid;
+  logic [3:0] retire_warp;
+  logic [5:0] retire_dst;
+  logic       retire_set_flag;
+  logic       retire_clear_flag;
 
   // head slot as it loads into the commit register
   logic [LANES-1:0] load_mask;
@@ -127,7 +136,7 @@ module salu_result #(
 
   // slot occupancy
   assign slot_free = ~slot_count[4];
-  assign empty     = slot_count == 5'd0;
+  assign empty     = (slot_count == 5'd0) & ~retire_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -226,7 +235,7 @@ module salu_result #(
     end
   end
 
-  assign result_active = lane_res_valid | result_valid | commit_load;
+  assign result_active = lane_res_valid | result_valid | commit_data_load;
 
   // classify the head slot's write
   assign load_mask = slot_mask[load_pointer];
@@ -262,13 +271,6 @@ module salu_result #(
 
   assign commit_last = commit_valid & (~commit_two_cycles | commit_second);
   assign commit_load = (~commit_valid | commit_last) & slot_present[load_pointer];
-
-  for (genvar slot = 0; slot < 16; slot++) begin : g_commit_slot
-    assign commit_slot[slot] = load_pointer == 4'(slot);
-  end
-
-  assign commit_scalar = slot_scalar[load_pointer];
-  assign commit_value  = slot_value[load_pointer];
 
   // commit sequence
   always_ff @(posedge clk) begin
@@ -322,13 +324,43 @@ module salu_result #(
       commit_lanes         <= load_mask;
       commit_old_scalar    <= merge_old_scalar;
       commit_data          <= slot_value[load_pointer];
+      commit_scalar        <= slot_scalar[load_pointer];
+      for (int slot = 0; slot < 16; slot++) begin
+        commit_slot[slot] <= load_pointer == 4'(slot);
+      end
     end
   end
 
+  // The groups load their commit data a cycle after the commit register, in
+  // step with the SRAM access. The slot is still intact then, because a slot
+  // freed on that edge gets no lane result before the next one.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      commit_data_load <= 1'b0;
+    else
+      commit_data_load <= commit_load;
+  end
+
   // flag update on the last write edge
-  assign flag_write = commit_last & (commit_set_flag | commit_clear_flag);
-  assign flag_index = {commit_warp, commit_dst};
-  assign flag_value = commit_set_flag;
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      retire_valid <= 1'b0;
+    else
+      retire_valid <= commit_last;
+  end
+
+  always_ff @(posedge clk) begin
+    if (commit_last) begin
+      retire_warp       <= commit_warp;
+      retire_dst        <= commit_dst;
+      retire_set_flag   <= commit_set_flag;
+      retire_clear_flag <= commit_clear_flag;
+    end
+  end
+
+  assign flag_write = retire_valid & (retire_set_flag | retire_clear_flag);
+  assign flag_index = {retire_warp, retire_dst};
+  assign flag_value = retire_set_flag;
 
   // retire port
   always_ff @(posedge clk) begin
@@ -337,10 +369,10 @@ module salu_result #(
       sched_wb_warp  <= '0;
       sched_wb_dst   <= '0;
     end else begin
-      sched_wb_valid <= commit_last;
-      if (commit_last) begin
-        sched_wb_warp <= commit_warp;
-        sched_wb_dst  <= commit_dst;
+      sched_wb_valid <= retire_valid;
+      if (retire_valid) begin
+        sched_wb_warp <= retire_warp;
+        sched_wb_dst  <= retire_dst;
       end
     end
   end

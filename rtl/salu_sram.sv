@@ -23,6 +23,17 @@ module salu_sram #(
   output logic             bist_fail
 );
 
+  logic             local_ce;
+  logic             local_we;
+  logic [7:0]       local_addr;
+  logic             local_data;
+  logic             local_check;
+  logic             local_expect;
+  logic             local_clear;
+
+  logic             bist_ce_gated;
+  logic             bist_we_gated;
+  logic             functional;
   logic             ram_ce;
   logic             ram_we;
   logic [7:0]       ram_addr;
@@ -30,11 +41,41 @@ module salu_sram #(
   logic [WIDTH-1:0] ram_rdata;
   logic [WIDTH-1:0] bypass;
 
+  // BIST input registers
+  // The controller's wires to the 20 collars end at these flops, and the
+  // macro is driven from local flops. Every collar lags by the same cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      local_ce    <= 1'b0;
+      local_check <= 1'b0;
+      local_clear <= 1'b0;
+    end else begin
+      local_ce    <= bist_active && bist_ce;
+      local_check <= bist_active && bist_check;
+      local_clear <= bist_clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    local_we     <= bist_we;
+    local_addr   <= bist_addr;
+    local_data   <= bist_data;
+    local_expect <= bist_expect;
+  end
+
   // BIST muxes
-  assign ram_ce    = (bist_active ? bist_ce : ce) & ~scan_mode;
-  assign ram_we    = (bist_active ? bist_we : we) & ~scan_mode;
-  assign ram_addr  = bist_active ? bist_addr : addr;
-  assign ram_wdata = bist_active ? {WIDTH{bist_data}} : wdata;
+  // We select on local_ce rather than on a registered copy of bist_active.
+  // The collar's clock gate closes as soon as bist_active falls, so that copy
+  // would stay high after a run and swallow the next functional access.
+  // Each functional input reaches the macro through a single AND-OR gate.
+  assign functional    = ~local_ce & ~scan_mode;
+  assign bist_ce_gated = local_ce & ~scan_mode;
+  assign bist_we_gated = local_ce & local_we & ~scan_mode;
+
+  assign ram_ce    = bist_ce_gated | (functional & ce);
+  assign ram_we    = bist_we_gated | (functional & we);
+  assign ram_addr  = ({8{local_ce}} & local_addr) | ({8{~local_ce}} & addr);
+  assign ram_wdata = {WIDTH{local_ce & local_data}} | ({WIDTH{~local_ce}} & wdata);
 
   // macro
   generate
@@ -70,9 +111,9 @@ module salu_sram #(
 
   // read comparator
   always_ff @(posedge clk) begin
-    if (!rst_n || bist_clear)
+    if (!rst_n || local_clear)
       bist_fail <= 1'b0;
-    else if (bist_check && ram_rdata != {WIDTH{bist_expect}})
+    else if (local_check && ram_rdata != {WIDTH{local_expect}})
       bist_fail <= 1'b1;
   end
 
