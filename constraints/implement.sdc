@@ -25,9 +25,13 @@ source constraints/interfaces.sdc
 # scan_en and scan_mode change only while the clocks run at the 10 ns shift period (capture
 # launches on capture with scan_en held low), so their paths get that period here instead of
 # one core cycle. The sign-off modes hold both by case analysis.
-set_multicycle_path -setup 13 -from [get_ports {scan_en scan_mode}]
-set_multicycle_path -hold 12 -from [get_ports {scan_en scan_mode}]
+# The counts are in cycles of the capturing clock, and hold goes back to the launching edge.
+set test_pins [get_ports {scan_en scan_mode}]
+set_multicycle_path -setup -end 13 -from $test_pins -to [get_clocks clk]
+set_multicycle_path -hold -end 12 -from $test_pins -to [get_clocks clk]
+set_multicycle_path -setup -end 6 -from $test_pins -to [get_clocks aclk]
+set_multicycle_path -hold -end 5 -from $test_pins -to [get_clocks aclk]
 
 # scan_out carries chain data only while shifting, so it gets the shift period too.
-set_multicycle_path -setup 13 -to [get_ports {scan_out[*]}]
-set_multicycle_path -hold 12 -to [get_ports {scan_out[*]}]
+set_multicycle_path -setup -end 13 -to [get_ports {scan_out[*]}]
+set_multicycle_path -hold -end 12 -to [get_ports {scan_out[*]}]
