@@ -61,12 +61,13 @@
     "files": [
       "model/salu_model_pkg.sv",
       "tb/salu_tb_pkg.sv",
-      "tb/salu_tb.sv",
-      "tb/salu_tb_axi.sv",
-      "tb/salu_tb_check.sv",
-      "tb/salu_tb_lanes.sv",
       "tb/salu_tb_sched.sv",
-      "tb/salu_tb_tap.sv"
+      "tb/salu_tb_lanes.sv",
+      "tb/salu_tb_axi.sv",
+      "tb/salu_tb_tap.sv",
+      "tb/salu_tb_check.sv",
+      "tb/salu_tb_tests.sv",
+      "tb/salu_tb.sv"
     ],
     "inc": [],
     "data": [],

@@ -1,0 +1,94 @@
+// Port checks of the salu testbench: lane port hold, ports in reset, AXI responses, scan outputs
+module salu_tb_check (
+  input logic         clk,
+  input logic         aclk,
+  input logic         rst_n,
+  input logic         aresetn,
+  input logic         sched_ready,
+  input logic         lane_op_valid,
+  input logic         lane_op_ready,
+  input logic [7:0]   lane_op_code,
+  input logic [15:0]  lane_op_mask,
+  input logic [511:0] lane_op_src0,
+  input logic [511:0] lane_op_src1,
+  input logic [511:0] lane_op_src2,
+  input logic         axi_awready,
+  input logic         axi_wready,
+  input logic         axi_arready,
+  input logic         axi_bvalid,
+  input logic         axi_rvalid,
+  input logic [15:0]  scan_out
+);
+
+  import salu_model_pkg::*;
+  import salu_tb_pkg::*;
+
+  bit           held = 0;
+  bit [7:0]     held_code;
+  bit [15:0]    held_mask;
+  bit [1535:0]  held_operands;
+  int           core_reset_edges = 0;
+  int           axi_reset_edges = 0;
+  bit           axi_reset_seen = 0;
+  bit           axi_quiet = 0;
+  bit           scan_out_failed = 0;
+
+  function automatic bit [1535:0] used_operands(bit [7:0] code);
+    bit [2:0] used;
+    used = used_sources(code);
+    return {used[2] ? lane_op_src2 : 512'h0, used[1] ? lane_op_src1 : 512'h0, used[0] ? lane_op_src0 : 512'h0};
+  endfunction
+
+  // Outputs are judged once the power-up reset has seen a few clock edges. The ports' readies and
+  // lane_op_valid come from flops, so they may still be high on the first edge after a reset asserts.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      if (core_reset_edges > 0 && cycle >= 4) begin
+        check(CHECK_PORT, sched_ready === 1'b0, "sched_ready high during a core reset");
+        check(CHECK_PORT, lane_op_valid === 1'b0, "lane_op_valid high during a core reset");
+      end
+      core_reset_edges++;
+      held = 0;
+    end else begin
+      core_reset_edges = 0;
+
+      // A lane op waiting for lane_op_ready must not change (unused buses are free)
+      if (held)
+        check(CHECK_PORT,
+              lane_op_valid && lane_op_code == held_code && lane_op_mask == held_mask &&
+              used_operands(lane_op_code) == held_operands,
+              "lane op changed or dropped before lane_op_ready");
+      held = lane_op_valid && !lane_op_ready;
+      held_code = lane_op_code;
+      held_mask = lane_op_mask;
+      held_operands = used_operands(lane_op_code);
+    end
+
+    if (scan_out !== 16'h0 && cycle >= 4 && !scan_out_failed) begin
+      scan_out_failed = 1;
+      fail("scan_out is not tied low");
+    end
+  end
+
+  // Responses may still be seen at the first edge of an AXI reset, not later
+  always @(posedge aclk) begin
+    if (!aresetn || !rst_n) begin
+      if (axi_reset_edges > 0 && cycle >= 4)
+        check(CHECK_PORT, {axi_awready, axi_wready, axi_arready} === 3'b000, "AXI ready high during a reset");
+      axi_reset_edges++;
+    end else begin
+      axi_reset_edges = 0;
+    end
+    if (!aresetn) begin
+      if (axi_reset_seen && cycle >= 4)
+        check(CHECK_PORT, {axi_bvalid, axi_rvalid} === 2'b00, "AXI response valid during aresetn");
+      axi_reset_seen = 1;
+    end else begin
+      axi_reset_seen = 0;
+      if (axi_quiet && axi_requested == axi_finished && (axi_bvalid || axi_rvalid))
+        fail("AXI response valid with no transfer outstanding");
+    end
+    axi_quiet = axi_requested == axi_finished;
+  end
+
+endmodule
