@@ -12,9 +12,9 @@ module salu_tb;
   logic         clk = 0;
   logic         aclk = 0;
   logic         tck = 0;
-  wire          rst_n = salu_tb_pkg::rst_n;
-  wire          aresetn = salu_tb_pkg::aresetn;
-  wire          trst_n = salu_tb_pkg::trst_n;
+  logic         rst_n = 0;
+  logic         aresetn = 0;
+  logic         trst_n = 0;
 
   logic         sched_valid;
   logic [7:0]   sched_opcode;
@@ -59,9 +59,16 @@ module salu_tb;
   logic         tap_tdi;
   logic         tap_tdo;
   logic         scan_en = 0;
-  wire          scan_mode = salu_tb_pkg::scan_mode;
+  logic         scan_mode = 0;
   logic [15:0]  scan_in = 0;
   logic [15:0]  scan_out;
+
+  // The test class writes the resets and scan_mode in the package. Verilator does not re-evaluate
+  // combinational logic after a write from class code, so a module process copies them to the ports.
+  always @(salu_tb_pkg::rst_n) rst_n <= salu_tb_pkg::rst_n;
+  always @(salu_tb_pkg::aresetn) aresetn <= salu_tb_pkg::aresetn;
+  always @(salu_tb_pkg::trst_n) trst_n <= salu_tb_pkg::trst_n;
+  always @(salu_tb_pkg::scan_mode) scan_mode <= salu_tb_pkg::scan_mode;
 
   salu dut (.*);
 
