@@ -240,7 +240,10 @@ A group is full when all four of its lanes are in the write mask, empty when non
 is, and split otherwise. A split group's SRAM is read in the first cycle and
 written with the merged word in the second. The SRAM has no bit mask, so a
 stream of writes whose mask splits a group runs at one write every two cycles for
-that bank. Each commit, including a zero-mask one, is reported on the retire
+that bank. A partial write to a flagged register reads the uniform SRAM, waits
+one cycle while the old scalar is registered beside each group, and then writes
+the row, so a stream of those commits one every three cycles. Each commit,
+including a zero-mask one, is reported on the retire
 port (``sched_wb_valid``, ``sched_wb_warp``, ``sched_wb_dst``) for one cycle, in
 the cycle after its last SRAM write edge.
 

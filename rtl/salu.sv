@@ -91,7 +91,6 @@ module salu #(
   logic [3:0][3:0][2:0] grant_uniform;
   logic [3:0][2:0][7:0] entry_row;
   logic                 conflict;
-  logic [3:0]           head_entry;
   logic                 head_complete;
   logic [7:0]           head_opcode;
   logic [LANES-1:0]     head_mask;
@@ -130,8 +129,8 @@ module salu #(
   logic             result_active;
   logic             error_unexpected;
   logic             error_mask;
+  logic [3:0]       slot_head;
   logic             commit_data_load;
-  logic [15:0]      commit_slot;
   logic             commit_scalar;
   logic [3:0]       commit_vector;
   logic [3:0]       commit_uniform;
@@ -139,8 +138,8 @@ module salu #(
   logic [3:0]       commit_write;
   logic             commit_uniform_write;
   logic [7:0]       commit_row;
-  logic [3:0]       commit_bank;
   logic [LANES-1:0] commit_lanes;
+  logic             commit_merge;
   logic             commit_old_scalar;
   logic [31:0]      commit_data;
   logic             flag_write;
@@ -159,7 +158,7 @@ module salu #(
 
   // SRAMs
   logic [3:0][31:0]           uniform_rdata;
-  logic [3:0][3:0][WIDTH-1:0] group_read_data;
+  logic [31:0]                merge_scalar;
   logic [3:0][WIDTH-1:0]      group_write_data;
   logic [3:0][3:0]            group_fail;
   logic [3:0]                 uniform_fail;
@@ -215,6 +214,7 @@ module salu #(
   ) u_collector (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .sched_valid     (sched_valid),
     .sched_ready     (sched_ready),
     .sched_opcode    (sched_opcode),
@@ -241,7 +241,6 @@ module salu #(
     .entry_row       (entry_row),
     .uniform_rdata   (uniform_rdata),
     .conflict        (conflict),
-    .head_entry      (head_entry),
     .head_complete   (head_complete),
     .head_opcode     (head_opcode),
     .head_mask       (head_mask),
@@ -354,8 +353,8 @@ module salu #(
     .scalar_valid         (scalar_out_valid),
     .scalar_slot          (scalar_out_slot),
     .scalar_result        (scalar_out_result),
+    .slot_head            (slot_head),
     .commit_data_load     (commit_data_load),
-    .commit_slot          (commit_slot),
     .commit_scalar        (commit_scalar),
     .commit_vector        (commit_vector),
     .commit_uniform       (commit_uniform),
@@ -363,8 +362,8 @@ module salu #(
     .commit_write         (commit_write),
     .commit_uniform_write (commit_uniform_write),
     .commit_row           (commit_row),
-    .commit_bank          (commit_bank),
     .commit_lanes         (commit_lanes),
+    .commit_merge         (commit_merge),
     .commit_old_scalar    (commit_old_scalar),
     .commit_data          (commit_data),
     .flag_write           (flag_write),
@@ -390,10 +389,8 @@ module salu #(
       .alloc_row        (alloc_row),
       .alloc_mask       (alloc_mask[group*LANES/4 +: LANES/4]),
       .grant_vector     (grant_vector),
-      .read_data        (group_read_data[group]),
       .dispatch_active  (dispatch_active),
       .select           (select),
-      .head_entry       (head_entry),
       .detect_and       (detect_and[group]),
       .detect_or        (detect_or[group]),
       .port_load        (port_load),
@@ -406,6 +403,8 @@ module salu #(
       .commit_enable    (commit_enable[group]),
       .commit_write     (commit_write[group]),
       .commit_row       (commit_row),
+      .commit_lanes     (commit_lanes[group*LANES/4 +: LANES/4]),
+      .commit_merge     (commit_merge),
       .write_data       (group_write_data[group]),
       .bist_active      (bist_active),
       .bist_ce          (bist_ce),
@@ -428,15 +427,13 @@ module salu #(
       .lane_res_valid    (lane_res_valid),
       .lane_res_data     (lane_res_data[group*WIDTH +: WIDTH]),
       .result_write      (result_write),
+      .slot_head         (slot_head),
       .commit_data_load  (commit_data_load),
-      .commit_slot       (commit_slot),
       .commit_scalar     (commit_scalar),
       .commit_value      (commit_data),
       .commit_lanes      (commit_lanes[group*LANES/4 +: LANES/4]),
       .commit_old_scalar (commit_old_scalar),
-      .commit_bank       (commit_bank),
-      .read_data         (group_read_data[group]),
-      .uniform_rdata     (uniform_rdata),
+      .merge_scalar      (merge_scalar),
       .write_data        (group_write_data[group])
     );
   end
@@ -453,6 +450,7 @@ module salu #(
     .commit_write   (commit_uniform_write),
     .commit_row     (commit_row),
     .commit_data    (commit_data),
+    .merge_scalar   (merge_scalar),
     .bist_active    (bist_active),
     .bist_ce        (bist_ce),
     .bist_we        (bist_we),

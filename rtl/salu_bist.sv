@@ -29,7 +29,7 @@ module salu_bist (
   logic [2:0] element;
   logic       write_phase;
   logic [7:0] count;
-  logic [1:0] tail;
+  logic [2:0] tail;
 
   logic       start_request;
   logic       single;
@@ -130,12 +130,12 @@ module salu_bist (
 
       // The last read enters the operation registers on the edge where
       // finishing rises. It takes an edge into each collar's input register,
-      // one into the macro and one into the fail bit, so we set done on the
-      // fourth edge. active holds until then, because it also keeps the
-      // collars' clock gates open.
+      // one into the macro, one into the byte compare and one into the fail
+      // bit, so we set done on the fifth edge. active holds until then,
+      // because it also keeps the collars' clock gates open.
       if (finishing) begin
-        tail <= tail + 2'd1;
-        if (tail == 2'd3) begin
+        tail <= tail + 3'd1;
+        if (tail == 3'd4) begin
           finishing  <= 1'b0;
           active     <= 1'b0;
           hold_issue <= 1'b0;

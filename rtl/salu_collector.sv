@@ -1,15 +1,17 @@
 // Allocation queue, flag stage and the control half of the four collector
-// entries. An accepted instruction waits in a two-place queue, and an entry
-// freed on an edge takes the head of the queue on that same edge, looking up
-// its flags and turning each used source into a bank request. Grants are
-// registered in the lane groups and the uniform bank, which address the SRAMs
-// a cycle later, and entries drain in acceptance order as a ring. The operand
-// data and a copy of the row addresses sit in the lane groups.
+// entries. An accepted instruction waits in a two-place queue with the banks
+// of its sources already decoded, and an entry freed on an edge takes the head
+// of the queue on that same edge, looking up its flags and turning each used
+// source into a bank request. The lane groups and the uniform bank decode the
+// grants into SRAM addresses and register them, and entries drain in
+// acceptance order as a ring. The operand data and a copy of the row addresses
+// sit in the lane groups.
 module salu_collector #(
   parameter int LANES = 16
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   // scheduler port
   input  logic                 sched_valid,
@@ -46,7 +48,6 @@ module salu_collector #(
   output logic                 conflict,
 
   // head entry, to the dispatch stage
-  output logic [3:0]           head_entry,
   output logic                 head_complete,
   output logic [7:0]           head_opcode,
   output logic [LANES-1:0]     head_mask,
@@ -70,6 +71,7 @@ module salu_collector #(
   logic [5:0]       allocation_dst;
   logic [LANES-1:0] allocation_mask;
   logic [3:0]       allocation_warp;
+  logic [2:0][3:0]  allocation_bank;
 
   // allocation queue, second place
   logic             spare_valid;
@@ -78,6 +80,7 @@ module salu_collector #(
   logic [5:0]       spare_dst;
   logic [LANES-1:0] spare_mask;
   logic [3:0]       spare_warp;
+  logic [2:0][3:0]  spare_bank;
 
   // entries
   logic [3:0]            entry_valid;
@@ -85,7 +88,7 @@ module salu_collector #(
   logic [3:0][2:0]       entry_granted;
   logic [3:0][2:0]       entry_reading;
   logic [3:0][2:0]       entry_flagged;
-  logic [3:0][2:0][1:0]  entry_bank;
+  logic [3:0][2:0][3:0]  entry_bank;
   logic [3:0][2:0][7:0]  entry_target;
   logic [3:0][3:0]       entry_older;
   logic [3:0][7:0]       entry_opcode;
@@ -94,15 +97,18 @@ module salu_collector #(
   logic [3:0][5:0]       entry_dst;
   logic [3:0]            entry_dst_flag;
   logic [3:0][2:0][31:0] entry_scalar;
+  logic [3:0][2:0][31:0] read_scalar;
   logic [1:0]            head;
   logic [1:0]            tail;
 
+  logic                 allocation_clk;
   logic                 accept;
   logic                 entry_free;
   logic                 head_load;
   logic                 spare_next;
+  logic [2:0][5:0]      sched_source;
+  logic [2:0][3:0]      sched_bank;
   logic [2:0]           used;
-  logic [2:0][1:0]      source_bank;
   logic [2:0][7:0]      source_target;
   logic [3:0][2:0]      granted;
   logic                 refused;
@@ -142,31 +148,56 @@ module salu_collector #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept && !head_load) begin
-      spare_opcode <= sched_opcode;
-      spare_source <= {sched_src2, sched_src1, sched_src0};
-      spare_dst    <= sched_dst;
-      spare_mask   <= sched_mask;
-      spare_warp   <= sched_warp;
+  // bank of each offered source, one-hot
+  assign sched_source = {sched_src2, sched_src1, sched_src0};
+
+  for (genvar source = 0; source < 3; source++) begin : g_sched_bank
+    logic [1:0] bank;
+
+    assign bank = sched_source[source][1:0] + sched_warp[1:0];
+
+    for (genvar b = 0; b < 4; b++) begin : g_bank
+      assign sched_bank[source][b] = bank == 2'(b);
     end
   end
 
+  // Queue data. Past the bank decode, the scheduler's inputs reach these flops
+  // through one mux at most, and only the valid bits look at sched_valid. The
+  // second place loads on every edge while it is empty, and the head place
+  // loads through its own clock gate whenever it is free or allocated.
   always_ff @(posedge clk) begin
-    if (head_load) begin
-      if (spare_valid) begin
-        allocation_opcode <= spare_opcode;
-        allocation_source <= spare_source;
-        allocation_dst    <= spare_dst;
-        allocation_mask   <= spare_mask;
-        allocation_warp   <= spare_warp;
-      end else begin
-        allocation_opcode <= sched_opcode;
-        allocation_source <= {sched_src2, sched_src1, sched_src0};
-        allocation_dst    <= sched_dst;
-        allocation_mask   <= sched_mask;
-        allocation_warp   <= sched_warp;
-      end
+    if (!spare_valid) begin
+      spare_opcode <= sched_opcode;
+      spare_source <= sched_source;
+      spare_dst    <= sched_dst;
+      spare_mask   <= sched_mask;
+      spare_warp   <= sched_warp;
+      spare_bank   <= sched_bank;
+    end
+  end
+
+  salu_clock_gate u_gate_allocation (
+    .clk         (clk),
+    .enable      (head_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (allocation_clk)
+  );
+
+  always_ff @(posedge allocation_clk) begin
+    if (spare_valid) begin
+      allocation_opcode <= spare_opcode;
+      allocation_source <= spare_source;
+      allocation_dst    <= spare_dst;
+      allocation_mask   <= spare_mask;
+      allocation_warp   <= spare_warp;
+      allocation_bank   <= spare_bank;
+    end else begin
+      allocation_opcode <= sched_opcode;
+      allocation_source <= sched_source;
+      allocation_dst    <= sched_dst;
+      allocation_mask   <= sched_mask;
+      allocation_warp   <= sched_warp;
+      allocation_bank   <= sched_bank;
     end
   end
 
@@ -187,16 +218,12 @@ module salu_collector #(
       used = 3'b111;
   end
 
-  // register to flag, bank, row and target SRAM
+  // register to flag, row and target SRAM
   for (genvar source = 0; source < 3; source++) begin : g_source
     assign flag_register[source] = allocation_source[source];
-    assign source_bank[source]   = allocation_source[source][1:0] + allocation_warp[1:0];
     assign alloc_row[source]     = {allocation_warp, allocation_source[source][5:2]};
-
-    for (genvar b = 0; b < 4; b++) begin : g_target
-      assign source_target[source][b]     = ~flag_value[source] & (source_bank[source] == 2'(b));
-      assign source_target[source][4 + b] = flag_value[source] & (source_bank[source] == 2'(b));
-    end
+    assign source_target[source] = {{4{flag_value[source]}} & allocation_bank[source],
+                                    {4{~flag_value[source]}} & allocation_bank[source]};
   end
 
   assign flag_warp        = allocation_warp;
@@ -239,7 +266,7 @@ module salu_collector #(
   always_ff @(posedge clk) begin
     if (alloc) begin
       entry_flagged[tail]  <= flag_value[2:0] & used;
-      entry_bank[tail]     <= source_bank;
+      entry_bank[tail]     <= allocation_bank;
       entry_target[tail]   <= source_target;
       entry_row[tail]      <= alloc_row;
       entry_opcode[tail]   <= allocation_opcode;
@@ -272,20 +299,27 @@ module salu_collector #(
 
   // A flagged source's word arrives two cycles after its grant and is kept
   // here as a scalar. The lane port register expands it into every lane.
+  always_comb begin
+    for (int entry = 0; entry < 4; entry++) begin
+      for (int source = 0; source < 3; source++) begin
+        read_scalar[entry][source] = '0;
+        for (int b = 0; b < 4; b++) begin
+          read_scalar[entry][source] = read_scalar[entry][source] | ({32{entry_bank[entry][source][b]}} & uniform_rdata[b]);
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < 4; entry++) begin
       for (int source = 0; source < 3; source++) begin
         if (entry_reading[entry][source] && entry_flagged[entry][source])
-          entry_scalar[entry][source] <= uniform_rdata[entry_bank[entry][source]];
+          entry_scalar[entry][source] <= read_scalar[entry][source];
       end
     end
   end
 
   // head entry
-  for (genvar entry = 0; entry < 4; entry++) begin : g_head
-    assign head_entry[entry] = head == 2'(entry);
-  end
-
   assign head_complete = entry_valid[head] & ~|entry_need[head] & ~|entry_granted[head] & ~|entry_reading[head];
   assign head_opcode   = entry_opcode[head];
   assign head_mask     = entry_mask[head];

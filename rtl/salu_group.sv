@@ -1,9 +1,10 @@
 // One lane group's column: its four vector SRAMs, one per bank, a copy of the
 // collector entries' row addresses and masks, the crossbar into the entries,
-// the dispatch and lane port registers and the first detector stage. The
-// grants and the commit controls from the centre are registered here, and the
-// SRAM address, enable and write are decoded from those registers in the next
-// cycle, so every path to the macros starts inside the column.
+// the dispatch and lane port registers and the first detector stage. The SRAM
+// address, enable, write and lane selects are decoded from the grants and the
+// commit controls in the arbitrate cycle and registered here, so every macro
+// input starts at a flop in the column. A one-hot copy of the collector's head
+// pointer selects the entry that the dispatch register and the detectors take.
 module salu_group #(
   parameter int LANES = 16
 ) (
@@ -19,14 +20,12 @@ module salu_group #(
   input  logic [2:0][7:0]             alloc_row,
   input  logic [LANES/4-1:0]          alloc_mask,
 
-  // grants and read data
+  // grants
   input  logic [3:0][3:0][2:0]        grant_vector,
-  output logic [3:0][LANES*8-1:0]     read_data,
 
   // select, detect and lane port
   input  logic                        dispatch_active,
   input  logic                        select,
-  input  logic [3:0]                  head_entry,
   output logic [1:0][31:0]            detect_and,
   output logic [1:0][31:0]            detect_or,
   input  logic                        port_load,
@@ -41,6 +40,8 @@ module salu_group #(
   input  logic                        commit_enable,
   input  logic                        commit_write,
   input  logic [7:0]                  commit_row,
+  input  logic [LANES/4-1:0]          commit_lanes,
+  input  logic                        commit_merge,
   input  logic [LANES*8-1:0]          write_data,
 
   // memory BIST
@@ -68,18 +69,23 @@ module salu_group #(
   logic [3:0][2:0][7:0]       entry_row;
   logic [3:0][LPG-1:0]        entry_mask;
   logic [3:0][2:0][WIDTH-1:0] entry_data;
-  logic [3:0][3:0][2:0]       grant_address;
+  logic [3:0][WIDTH-1:0]      read_data;
+  logic [3:0][3:0][2:0]       grant_access;
   logic [3:0][3:0][2:0]       grant_read;
-  logic [3:0]                 access_commit;
-  logic                       access_write;
-  logic [7:0]                 access_row;
   logic [3:0][2:0]            capture;
   logic [3:0][2:0][WIDTH-1:0] capture_data;
 
-  logic [3:0]      sram_ce;
-  logic [3:0]      sram_we;
-  logic [3:0][7:0] sram_addr;
+  logic [3:0]           next_commit;
+  logic [3:0][7:0]      next_addr;
+  logic [LPG-1:0]       next_old;
+  logic                 bist_write;
+  logic [3:0]           sram_ce;
+  logic [3:0]           sram_we;
+  logic [3:0][7:0]      sram_addr;
+  logic [3:0][LPG-1:0]  sram_new;
+  logic [3:0][LPG-1:0]  sram_old;
 
+  logic [3:0]            head_select;
   logic [2:0][WIDTH-1:0] selected_data;
   logic [LPG-1:0]        selected_mask;
   logic [1:0][31:0]      lanes_and;
@@ -129,42 +135,53 @@ module salu_group #(
     end
   end
 
-  // grant and commit registers
+  // grants on their way to the crossbar
   always_ff @(posedge entry_clk) begin
     if (!rst_n) begin
-      grant_address <= '0;
-      grant_read    <= '0;
+      grant_access <= '0;
+      grant_read   <= '0;
     end else begin
-      grant_address <= grant_vector;
-      grant_read    <= grant_address;
+      grant_access <= grant_vector;
+      grant_read   <= grant_access;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      access_commit <= '0;
-      access_write  <= 1'b0;
-    end else begin
-      access_commit <= commit_vector & {4{commit_enable}};
-      access_write  <= commit_write;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    access_row <= commit_row;
-  end
-
-  // SRAM controls. The arbiter gives no grant for a bank that the commit holds.
+  // Next access of each SRAM. The arbiter gives no grant for a bank that the
+  // commit holds. In the write of a read-merge-write, the lanes outside the
+  // mask keep the word that the SRAM has just read.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      sram_ce[b]   = access_commit[b] | |grant_address[b];
-      sram_we[b]   = access_commit[b] & access_write;
-      sram_addr[b] = {8{access_commit[b]}} & access_row;
+      next_commit[b] = commit_vector[b] & commit_enable;
+      next_addr[b]   = {8{next_commit[b]}} & commit_row;
       for (int entry = 0; entry < 4; entry++) begin
         for (int source = 0; source < 3; source++) begin
-          sram_addr[b] = sram_addr[b] | ({8{grant_address[b][entry][source]}} & entry_row[entry][source]);
+          next_addr[b] = next_addr[b] | ({8{grant_vector[b][entry][source]}} & entry_row[entry][source]);
         end
       end
+    end
+  end
+
+  assign next_old   = {LPG{commit_merge}} & ~commit_lanes;
+  assign bist_write = bist_active & bist_ce;
+
+  // address stage registers, one set per SRAM
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sram_ce <= '0;
+      sram_we <= '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        sram_ce[b] <= next_commit[b] | |grant_vector[b];
+        sram_we[b] <= next_commit[b] & commit_write;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      sram_addr[b] <= next_addr[b];
+      sram_new[b]  <= {LPG{~bist_write}} & ~next_old;
+      sram_old[b]  <= {LPG{~bist_write}} & next_old;
     end
   end
 
@@ -179,6 +196,8 @@ module salu_group #(
       .we          (sram_we[b]),
       .addr        (sram_addr[b]),
       .wdata       (write_data),
+      .new_lanes   (sram_new[b]),
+      .old_lanes   (sram_old[b]),
       .rdata       (read_data[b]),
       .bist_active (bist_active),
       .bist_ce     (bist_ce),
@@ -215,13 +234,21 @@ module salu_group #(
     end
   end
 
-  // select the head entry
+  // Head entry. This one-hot copy of the collector's head pointer moves with
+  // it on every select, so the entry mux starts at a flop in the column.
+  always_ff @(posedge entry_clk) begin
+    if (!rst_n)
+      head_select <= 4'b0001;
+    else if (select)
+      head_select <= {head_select[2:0], head_select[3]};
+  end
+
   always_comb begin
     selected_data = '0;
     selected_mask = '0;
     for (int entry = 0; entry < 4; entry++) begin
-      selected_data = selected_data | ({3*WIDTH{head_entry[entry]}} & entry_data[entry]);
-      selected_mask = selected_mask | ({LPG{head_entry[entry]}} & entry_mask[entry]);
+      selected_data = selected_data | ({3*WIDTH{head_select[entry]}} & entry_data[entry]);
+      selected_mask = selected_mask | ({LPG{head_select[entry]}} & entry_mask[entry]);
     end
   end
 

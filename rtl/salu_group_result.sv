@@ -1,9 +1,10 @@
 // Write side of one lane group: the lane result register, the group's part of
-// the 16 result slots, the commit data register and the merge into the SRAM
-// write word. The commit data and the merge controls load a cycle after the
-// commit register, when the group's SRAMs are accessed. Lanes outside the
-// write mask take the old value, read either from the group's own SRAM or, for
-// a flagged destination, from the uniform bank.
+// the 16 result slots and the write register that drives the group's SRAMs.
+// The write register loads the committed slot a cycle after the commit
+// register, when the group's SRAMs are accessed. For a partial write to a
+// flagged register, the lanes outside the mask take the uniform bank's word
+// two cycles later, and the SRAM is written in the cycle after that. Lanes that
+// a read-merge-write keeps are merged in the SRAM collars.
 module salu_group_result #(
   parameter int LANES = 16
 ) (
@@ -18,17 +19,15 @@ module salu_group_result #(
   input  logic [15:0]             result_write,
 
   // commit data load
+  input  logic [3:0]              slot_head,
   input  logic                    commit_data_load,
-  input  logic [15:0]             commit_slot,
   input  logic                    commit_scalar,
   input  logic [31:0]             commit_value,
 
-  // merge
+  // uniform word for a flagged destination
   input  logic [LANES/4-1:0]      commit_lanes,
   input  logic                    commit_old_scalar,
-  input  logic [3:0]              commit_bank,
-  input  logic [3:0][LANES*8-1:0] read_data,
-  input  logic [3:0][31:0]        uniform_rdata,
+  input  logic [31:0]             merge_scalar,
   output logic [LANES*8-1:0]      write_data
 );
 
@@ -39,16 +38,14 @@ module salu_group_result #(
   logic                   result_clock_enable;
   logic [WIDTH-1:0]       result_data;
   logic [15:0][WIDTH-1:0] slot_data;
+  logic [15:0]            load_slot;
   logic [WIDTH-1:0]       load_data;
-  logic [WIDTH-1:0]       commit_data;
   logic [LPG-1:0]         write_lanes;
-  logic                   write_old_scalar;
-  logic [3:0]             write_bank;
-  logic [WIDTH-1:0]       old_vector;
-  logic [31:0]            old_scalar;
+  logic                   scalar_pending;
+  logic                   scalar_load;
 
   // region clock
-  assign result_clock_enable = result_active | ~rst_n;
+  assign result_clock_enable = result_active | scalar_load | ~rst_n;
 
   salu_clock_gate u_gate_result (
     .clk         (clk),
@@ -70,38 +67,46 @@ module salu_group_result #(
     end
   end
 
-  // commit data register, with a scalar result copied into every lane
+  // The group decodes its own copy of the commit pointer on every edge. On the
+  // edge that loads the commit register this copy takes the committed slot, and
+  // the write register loads from it on the next edge.
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 16; slot++) begin
+      load_slot[slot] <= slot_head == 4'(slot);
+    end
+  end
+
   always_comb begin
     load_data = '0;
     for (int slot = 0; slot < 16; slot++) begin
-      load_data = load_data | ({WIDTH{commit_slot[slot]}} & slot_data[slot]);
+      load_data = load_data | ({WIDTH{load_slot[slot]}} & slot_data[slot]);
     end
+  end
+
+  // uniform word two edges after the write register loads
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scalar_pending <= 1'b0;
+      scalar_load    <= 1'b0;
+    end else begin
+      scalar_pending <= commit_data_load & commit_old_scalar;
+      scalar_load    <= scalar_pending;
+    end
+  end
+
+  // write register, with a scalar result copied into every lane
+  always_ff @(posedge result_clk) begin
+    if (commit_data_load)
+      write_lanes <= commit_lanes;
   end
 
   always_ff @(posedge result_clk) begin
-    if (commit_data_load) begin
-      commit_data      <= commit_scalar ? {LPG{commit_value}} : load_data;
-      write_lanes      <= commit_lanes;
-      write_old_scalar <= commit_old_scalar;
-      write_bank       <= commit_bank;
+    for (int lane = 0; lane < LPG; lane++) begin
+      if (scalar_load && !write_lanes[lane])
+        write_data[32*lane +: 32] <= merge_scalar;
+      else if (commit_data_load)
+        write_data[32*lane +: 32] <= commit_scalar ? commit_value : load_data[32*lane +: 32];
     end
-  end
-
-  // old values for the lanes outside the mask
-  always_comb begin
-    old_vector = '0;
-    old_scalar = '0;
-    for (int b = 0; b < 4; b++) begin
-      old_vector = old_vector | ({WIDTH{write_bank[b]}} & read_data[b]);
-      old_scalar = old_scalar | ({32{write_bank[b]}} & uniform_rdata[b]);
-    end
-  end
-
-  // merge
-  for (genvar lane = 0; lane < LPG; lane++) begin : g_lane
-    assign write_data[32*lane +: 32] = write_lanes[lane] ? commit_data[32*lane +: 32]
-                                     : write_old_scalar ? old_scalar
-                                     : old_vector[32*lane +: 32];
   end
 
 endmodule

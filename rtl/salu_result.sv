@@ -3,9 +3,10 @@
 // scalar results fill their own slot. The oldest filled slot is loaded into the
 // commit register, which holds its bank in arbitration for one cycle, or two
 // when a split group or a flagged destination must be read first, and the lane
-// groups and the uniform bank access the SRAMs a cycle later. The last cycle
-// frees the slot, and the flag update and the retire report follow the last
-// SRAM write.
+// groups and the uniform bank access the SRAMs a cycle later. A flagged
+// destination waits a cycle between its uniform read and its write, while the
+// word crosses to the lane groups. The last cycle frees the slot, and the flag
+// update and the retire report follow the last SRAM write.
 module salu_result #(
   parameter int LANES = 16
 ) (
@@ -40,8 +41,8 @@ module salu_result #(
   input  logic [31:0]      scalar_result,
 
   // commit data load, to the lane groups
+  output logic [3:0]       slot_head,
   output logic             commit_data_load,
-  output logic [15:0]      commit_slot,
   output logic             commit_scalar,
 
   // commit in the current cycle
@@ -51,8 +52,8 @@ module salu_result #(
   output logic [3:0]       commit_write,
   output logic             commit_uniform_write,
   output logic [7:0]       commit_row,
-  output logic [3:0]       commit_bank,
   output logic [LANES-1:0] commit_lanes,
+  output logic             commit_merge,
   output logic             commit_old_scalar,
   output logic [31:0]      commit_data,
 
@@ -95,9 +96,13 @@ module salu_result #(
 
   // commit register
   logic       commit_valid;
+  logic       commit_waiting;
   logic       commit_second;
-  logic       commit_two_cycles;
+  logic       commit_read_first;
+  logic       commit_gap;
+  logic       commit_split;
   logic       commit_last;
+  logic [3:0] commit_bank;
   logic [3:0] commit_index;
   logic [3:0] commit_warp;
   logic [5:0] commit_dst;
@@ -269,15 +274,19 @@ module salu_result #(
   assign first_write   = {4{write_row}} | ({4{merge_vector & ~read_split}} & group_full);
   assign second_enable = {4{merge_old_scalar}} | ~group_empty;
 
-  assign commit_last = commit_valid & (~commit_two_cycles | commit_second);
+  assign commit_last = commit_valid & (~commit_read_first | commit_second);
   assign commit_load = (~commit_valid | commit_last) & slot_present[load_pointer];
 
-  // commit sequence
+  // Commit sequence. A flagged destination passes through a waiting cycle
+  // that holds no SRAM, so that its write follows the uniform read by two
+  // cycles.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       load_pointer         <= '0;
       commit_valid         <= 1'b0;
+      commit_waiting       <= 1'b0;
       commit_second        <= 1'b0;
+      commit_merge         <= 1'b0;
       commit_vector        <= '0;
       commit_uniform       <= '0;
       commit_enable        <= '0;
@@ -286,7 +295,9 @@ module salu_result #(
     end else if (commit_load) begin
       load_pointer         <= load_pointer + 4'd1;
       commit_valid         <= 1'b1;
+      commit_waiting       <= 1'b0;
       commit_second        <= 1'b0;
+      commit_merge         <= 1'b0;
       commit_vector        <= {4{write_row | merge_vector}} & load_bank_select;
       commit_uniform       <= {4{write_uniform | merge_old_scalar}} & load_bank_select;
       commit_enable        <= first_enable;
@@ -294,14 +305,25 @@ module salu_result #(
       commit_uniform_write <= write_uniform;
     end else if (commit_last) begin
       commit_valid         <= 1'b0;
+      commit_waiting       <= 1'b0;
       commit_second        <= 1'b0;
+      commit_merge         <= 1'b0;
+      commit_vector        <= '0;
+      commit_uniform       <= '0;
+      commit_enable        <= '0;
+      commit_write         <= '0;
+      commit_uniform_write <= 1'b0;
+    end else if (commit_valid && commit_gap && !commit_waiting) begin
+      commit_waiting       <= 1'b1;
       commit_vector        <= '0;
       commit_uniform       <= '0;
       commit_enable        <= '0;
       commit_write         <= '0;
       commit_uniform_write <= 1'b0;
     end else if (commit_valid) begin
+      commit_waiting       <= 1'b0;
       commit_second        <= 1'b1;
+      commit_merge         <= commit_split;
       commit_vector        <= commit_bank;
       commit_uniform       <= '0;
       commit_enable        <= commit_second_enable;
@@ -310,9 +332,13 @@ module salu_result #(
     end
   end
 
+  assign slot_head = load_pointer;
+
   always_ff @(posedge clk) begin
     if (commit_load) begin
-      commit_two_cycles    <= merge_old_scalar | read_split;
+      commit_read_first    <= merge_old_scalar | read_split;
+      commit_gap           <= merge_old_scalar;
+      commit_split         <= read_split;
       commit_index         <= load_pointer;
       commit_warp          <= load_warp;
       commit_dst           <= load_dst;
@@ -325,9 +351,6 @@ module salu_result #(
       commit_old_scalar    <= merge_old_scalar;
       commit_data          <= slot_value[load_pointer];
       commit_scalar        <= slot_scalar[load_pointer];
-      for (int slot = 0; slot < 16; slot++) begin
-        commit_slot[slot] <= load_pointer == 4'(slot);
-      end
     end
   end
 

@@ -1,6 +1,7 @@
 // SRAM macro with its test collar
 module salu_sram #(
-  parameter int WIDTH = 128
+  parameter int WIDTH = 128,
+  parameter int LANES = WIDTH / 32
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -10,6 +11,8 @@ module salu_sram #(
   input  logic             we,
   input  logic [7:0]       addr,
   input  logic [WIDTH-1:0] wdata,
+  input  logic [LANES-1:0] new_lanes,
+  input  logic [LANES-1:0] old_lanes,
   output logic [WIDTH-1:0] rdata,
 
   input  logic             bist_active,
@@ -23,13 +26,17 @@ module salu_sram #(
   output logic             bist_fail
 );
 
+  localparam int PARTS = WIDTH / 8;
+
   logic             local_ce;
   logic             local_we;
   logic [7:0]       local_addr;
-  logic             local_data;
+  logic [LANES-1:0] local_one;
   logic             local_check;
   logic             local_expect;
   logic             local_clear;
+  logic             compared;
+  logic [PARTS-1:0] mismatch;
 
   logic             bist_ce_gated;
   logic             bist_we_gated;
@@ -44,13 +51,17 @@ module salu_sram #(
   // BIST input registers
   // The controller's wires to the 20 collars end at these flops, and the
   // macro is driven from local flops. Every collar lags by the same cycle.
+  // The ones of the BIST word come from one flop a lane, so that no single flop
+  // drives the whole write word.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       local_ce    <= 1'b0;
+      local_one   <= '0;
       local_check <= 1'b0;
       local_clear <= 1'b0;
     end else begin
       local_ce    <= bist_active && bist_ce;
+      local_one   <= {LANES{bist_active && bist_ce && bist_data}};
       local_check <= bist_active && bist_check;
       local_clear <= bist_clear;
     end
@@ -59,7 +70,6 @@ module salu_sram #(
   always_ff @(posedge clk) begin
     local_we     <= bist_we;
     local_addr   <= bist_addr;
-    local_data   <= bist_data;
     local_expect <= bist_expect;
   end
 
@@ -72,10 +82,18 @@ module salu_sram #(
   assign bist_ce_gated = local_ce & ~scan_mode;
   assign bist_we_gated = local_ce & local_we & ~scan_mode;
 
-  assign ram_ce    = bist_ce_gated | (functional & ce);
-  assign ram_we    = bist_we_gated | (functional & we);
-  assign ram_addr  = ({8{local_ce}} & local_addr) | ({8{~local_ce}} & addr);
-  assign ram_wdata = {WIDTH{local_ce & local_data}} | ({WIDTH{~local_ce}} & wdata);
+  assign ram_ce   = bist_ce_gated | (functional & ce);
+  assign ram_we   = bist_we_gated | (functional & we);
+  assign ram_addr = ({8{local_ce}} & local_addr) | ({8{~local_ce}} & addr);
+
+  // Write word. A lane takes wdata, or the macro's own read data for the lanes
+  // that a read-merge-write keeps, so the merge costs no register stage. The
+  // lane selects come from flops that are low during a BIST access.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    assign ram_wdata[32*lane +: 32] = {32{local_one[lane]}}
+                                    | ({32{new_lanes[lane]}} & wdata[32*lane +: 32])
+                                    | ({32{old_lanes[lane]}} & ram_rdata[32*lane +: 32]);
+  end
 
   // macro
   generate
@@ -109,11 +127,25 @@ module salu_sram #(
     end
   endgenerate
 
-  // read comparator
+  // Read comparator in two stages, a byte compare right behind the macro and
+  // then the OR into the sticky fail bit
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      compared <= 1'b0;
+    else
+      compared <= local_check;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int part = 0; part < PARTS; part++) begin
+      mismatch[part] <= ram_rdata[8*part +: 8] != {8{local_expect}};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || local_clear)
       bist_fail <= 1'b0;
-    else if (local_check && ram_rdata != {WIDTH{local_expect}})
+    else if (compared && |mismatch)
       bist_fail <= 1'b1;
   end
 

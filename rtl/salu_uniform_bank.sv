@@ -1,7 +1,9 @@
 // Uniform bank: one 256x32 SRAM per bank, read for flagged sources and by a
 // partial write to a flagged register, written by a full-mask scalar result.
-// Grants and the commit are registered here and decoded a cycle later, as in
-// the lane groups.
+// The address, enable and write of each SRAM are decoded from the grants and
+// the commit in the arbitrate cycle and registered here, so the macros are
+// driven from local flops. The word that a commit reads leaves through one
+// mux towards the lane groups' write registers.
 module salu_uniform_bank (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -18,6 +20,7 @@ module salu_uniform_bank (
   input  logic                 commit_write,
   input  logic [7:0]           commit_row,
   input  logic [31:0]          commit_data,
+  output logic [31:0]          merge_scalar,
 
   // memory BIST
   input  logic                 bist_active,
@@ -34,46 +37,51 @@ module salu_uniform_bank (
   logic [1:0] sram_clk;
   logic [1:0] sram_clock_enable;
 
-  logic [3:0][3:0][2:0] grant_address;
-  logic [3:0]           access_commit;
-  logic                 access_write;
-  logic [7:0]           access_row;
-  logic [31:0]          access_data;
-
+  logic [3:0]      next_ce;
+  logic [3:0]      next_we;
+  logic [3:0][7:0] next_addr;
   logic [3:0]      sram_ce;
   logic [3:0]      sram_we;
   logic [3:0][7:0] sram_addr;
+  logic [3:0]      sram_new;
+  logic [31:0]     access_data;
+  logic [3:0]      commit_read;
+  logic [3:0]      merge_bank;
 
-  // grant and commit registers
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      grant_address <= '0;
-      access_commit <= '0;
-      access_write  <= 1'b0;
-    end else begin
-      grant_address <= grant;
-      access_commit <= commit_uniform;
-      access_write  <= commit_write;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    access_row  <= commit_row;
-    access_data <= commit_data;
-  end
-
-  // SRAM controls. The commit has the SRAM first, so no read is granted with it.
+  // Next access of each SRAM. The commit has the SRAM first, so no read is
+  // granted with it.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      sram_ce[b]   = access_commit[b] | |grant_address[b];
-      sram_we[b]   = access_commit[b] & access_write;
-      sram_addr[b] = {8{access_commit[b]}} & access_row;
+      next_ce[b]   = commit_uniform[b] | |grant[b];
+      next_we[b]   = commit_uniform[b] & commit_write;
+      next_addr[b] = {8{commit_uniform[b]}} & commit_row;
       for (int entry = 0; entry < 4; entry++) begin
         for (int source = 0; source < 3; source++) begin
-          sram_addr[b] = sram_addr[b] | ({8{grant_address[b][entry][source]}} & entry_row[entry][source]);
+          next_addr[b] = next_addr[b] | ({8{grant[b][entry][source]}} & entry_row[entry][source]);
         end
       end
     end
+  end
+
+  // address stage registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sram_ce     <= '0;
+      sram_we     <= '0;
+      commit_read <= '0;
+      merge_bank  <= '0;
+    end else begin
+      sram_ce     <= next_ce;
+      sram_we     <= next_we;
+      commit_read <= commit_uniform & {4{~commit_write}};
+      merge_bank  <= commit_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sram_addr   <= next_addr;
+    sram_new    <= {4{~(bist_active & bist_ce)}};
+    access_data <= commit_data;
   end
 
   // one gate per SRAM pair, open in scan mode for the collars
@@ -99,6 +107,8 @@ module salu_uniform_bank (
       .we          (sram_we[b]),
       .addr        (sram_addr[b]),
       .wdata       (access_data),
+      .new_lanes   (sram_new[b]),
+      .old_lanes   (1'b0),
       .rdata       (read_data[b]),
       .bist_active (bist_active),
       .bist_ce     (bist_ce),
@@ -110,6 +120,15 @@ module salu_uniform_bank (
       .bist_clear  (bist_clear),
       .bist_fail   (bist_fail[b])
     );
+  end
+
+  // word read by a partial write to a flagged register, valid in the cycle
+  // after its read
+  always_comb begin
+    merge_scalar = '0;
+    for (int b = 0; b < 4; b++) begin
+      merge_scalar = merge_scalar | ({32{merge_bank[b]}} & read_data[b]);
+    end
   end
 
 endmodule
