@@ -28,3 +28,7 @@ source constraints/interfaces.sdc
 # scan_out carries chain data only while shifting, and the tester strobes it at the shift
 # period, which shift mode times; here it would only time the last flop of each chain.
 set_false_path -to [get_ports {scan_out[*]}]
+
+# scan_in feeds only the scan input of each chain's first flop, which takes it while shifting;
+# shift mode times it at the shift period.
+set_false_path -from [get_ports {scan_in[*]}]

@@ -32,6 +32,11 @@ set_multicycle_path -hold -end 12 -from $test_pins -to [get_clocks clk]
 set_multicycle_path -setup -end 6 -from $test_pins -to [get_clocks aclk]
 set_multicycle_path -hold -end 5 -from $test_pins -to [get_clocks aclk]
 
-# scan_out carries chain data only while shifting, so it gets the shift period too.
+# scan_in and scan_out carry chain data only while shifting, so they get the shift period too.
+set chain_inputs [get_ports {scan_in[*]}]
+set_multicycle_path -setup -end 13 -from $chain_inputs -to [get_clocks clk]
+set_multicycle_path -hold -end 12 -from $chain_inputs -to [get_clocks clk]
+set_multicycle_path -setup -end 6 -from $chain_inputs -to [get_clocks aclk]
+set_multicycle_path -hold -end 5 -from $chain_inputs -to [get_clocks aclk]
 set_multicycle_path -setup -end 13 -to [get_ports {scan_out[*]}]
 set_multicycle_path -hold -end 12 -to [get_ports {scan_out[*]}]
