@@ -7,10 +7,11 @@ source constraints/clocks.sdc
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-# BIST-active register, as named in the synthesized netlist. ASAP7 flops have only an inverted
-# output, so the active state is 0 on QN. This puts the SRAM collars' test muxes in BIST position.
-set bist_active_register {u_bist.active$_DFFE_PP_}
-set_case_analysis 0 [get_pins "$bist_active_register/QN"]
+# Each collar selects its SRAM inputs by its own registered BIST enable (local_ce), so BIST
+# holds every collar's multiplexer in test position through that register. ASAP7 flops have
+# only an inverted output, so the BIST state is 0 on QN.
+set collar_selects [get_pins -of_objects [get_cells {*u_sram.local_ce*}] -filter "direction == output"]
+set_case_analysis 0 $collar_selects
 
 # Port budgets
 set lane_budget 260
