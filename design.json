@@ -83,7 +83,7 @@
       "+test=bist",
       "+test=tap",
       "+test=axi",
-      "+test=scan",
+      "+test=scan +verilator+rand+reset+2 +verilator+seed+6",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -64,8 +64,10 @@ Review of the plan
      - serious
      - Each domain's synchronized reset opens every clock gate in its domain,
        and a BIST start opens the flag gate.
-     - ``+test=resets`` from a random start state, checking the first
-       instruction after release
+     - ``+test=scan``, which starts from a random state (Verilator's
+       random initial values), resets the core and checks through the
+       ``CONFLICTS`` counter that the flags of never-written registers are
+       clear; ``+test=resets`` checks the first instruction after each reset
    * - R5
      - After a BIST the start bit stays set. A core reset cleared the record of
        the finished run, BIST started again two edges after release with the

@@ -4,6 +4,7 @@ module salu_tb_check (
   input logic         aclk,
   input logic         rst_n,
   input logic         aresetn,
+  input logic         scan_mode,
   input logic         sched_ready,
   input logic         lane_op_valid,
   input logic         lane_op_ready,
@@ -41,9 +42,14 @@ module salu_tb_check (
 
   // Outputs are judged once the power-up reset has seen a few clock edges. The ports' readies and
   // lane_op_valid come from flops, so they may still be high on the first edge after a reset asserts.
+  // With scan_mode high the reset ports bypass their synchronizers, so the second edge is judged.
+  function automatic bit settled();
+    return cycle >= 4 || scan_mode === 1'b1;
+  endfunction
+
   always @(posedge clk) begin
     if (!rst_n) begin
-      if (core_reset_edges > 0 && cycle >= 4) begin
+      if (core_reset_edges > 0 && settled()) begin
         check(CHECK_PORT, sched_ready === 1'b0, "sched_ready high during a core reset");
         check(CHECK_PORT, lane_op_valid === 1'b0, "lane_op_valid high during a core reset");
       end
@@ -73,14 +79,14 @@ module salu_tb_check (
   // Responses may still be seen at the first edge of an AXI reset, not later
   always @(posedge aclk) begin
     if (!aresetn || !rst_n) begin
-      if (axi_reset_edges > 0 && cycle >= 4)
+      if (axi_reset_edges > 0 && settled())
         check(CHECK_PORT, {axi_awready, axi_wready, axi_arready} === 3'b000, "AXI ready high during a reset");
       axi_reset_edges++;
     end else begin
       axi_reset_edges = 0;
     end
     if (!aresetn) begin
-      if (axi_reset_seen && cycle >= 4)
+      if (axi_reset_seen && settled())
         check(CHECK_PORT, {axi_bvalid, axi_rvalid} === 2'b00, "AXI response valid during aresetn");
       axi_reset_seen = 1;
     end else begin

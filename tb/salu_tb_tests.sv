@@ -87,6 +87,12 @@ package salu_tb_tests_pkg;
       issue(make_instr(OP_MOV, warp, dst, source, source, source, 16'hFFFF));
     endtask
 
+    // A flagged register with a new value, written through the lanes and then moved onto itself
+    static task make_flagged_value(bit [3:0] warp, bit [5:0] register);
+      issue(make_instr(OP_FILL_UNIFORM, warp, register, register, register, register, 16'hFFFF));
+      make_flagged(warp, register, register);
+    endtask
+
     // AXI helpers
     static axi_result_t last_axi;
 
@@ -248,6 +254,14 @@ package salu_tb_tests_pkg;
       #2;
       trst_n = 1;
       tap_abort = 0;
+    endtask
+
+    // Power-up reset that starts in scan mode. There the reset ports bypass their synchronizers, so the
+    // ports must be quiet from the second edge on, whatever the synchronizer flops held at power-up.
+    static task scan_power_up();
+      scan_mode = 1;
+      repeat (8) @(negedge clk);
+      scan_mode = 0;
     endtask
 
     static task power_up();
@@ -487,6 +501,12 @@ package salu_tb_tests_pkg;
       int flagged [4];
       int flagged_other [4];
       int uniform_register;
+      bit [3:0] warp;
+      bit [5:0] register;
+      int       first;
+      int       second;
+      int       lane_slot [WARPS];
+      int       scalar_slot [WARPS];
 
       lane_latency_min = 1;
       lane_latency_max = 6;
@@ -549,6 +569,38 @@ package salu_tb_tests_pkg;
       profile.dst_bank = 0;
       stream(600);
       wait_stream();
+      drain();
+
+      // Entries that meet on one uniform SRAM
+      lane_slot = '{default: 0};
+      scalar_slot = '{default: 0};
+      for (int index = 4; index < 8; index++) begin
+        warp = 4'(index);
+        for (int slot = 8; slot < 16; slot++)
+          make_flagged_value(warp, register_in_bank(warp, 3, 4'(slot)));
+        make_flagged_value(warp, register_in_bank(warp, 0, 4'(15)));
+      end
+      drain();
+
+      // Every third instruction is a lane op with s1 and s2 flagged in bank 3, and the MOVs between them
+      // commit to uniform SRAM 3, so its reads back up. A lane op then asks for the SRAM while the entry
+      // three places older still waits for it. Only the older one may be granted, or both read a wrong row.
+      for (int index = 0; index < 300; index++) begin
+        warp = 4'(4 + index % 4);
+        if (index % 3 == 0) begin
+          first = random_range(8, 15);
+          second = 8 + (first - 8 + random_range(1, 7)) % 8;
+          issue(make_instr(OP_LANE, warp, register_in_bank(warp, 2, 4'(lane_slot[warp])),
+                           register_in_bank(warp, 1, 4'(random_range(0, 15))),
+                           register_in_bank(warp, 3, 4'(first)), register_in_bank(warp, 3, 4'(second)), 16'hFFFF));
+          lane_slot[warp] = (lane_slot[warp] + 1) % 16;
+        end else begin
+          register = register_in_bank(warp, 0, 4'(15));
+          issue(make_instr(OP_MOV, warp, register_in_bank(warp, 3, 4'(scalar_slot[warp])), register, register,
+                           register, 16'hFFFF));
+          scalar_slot[warp] = (scalar_slot[warp] + 1) % 8;
+        end
+      end
       drain();
       observe(0, 7);
       check_registers();
@@ -920,6 +972,11 @@ package salu_tb_tests_pkg;
       longint    start;
       longint    accepted;
       bit [63:0] data_out;
+      bit        requested;
+      longint    request_end;
+      int        next_target;
+      bit [5:0]  source;
+      bit [5:0]  target;
 
       lane_latency_min = 1;
       lane_latency_max = 8;
@@ -1009,6 +1066,54 @@ package salu_tb_tests_pkg;
         check(CHECK_TAP, status == 22'h1, $sformatf("BIST_STATUS %06h after a BIST with traffic", status));
       end
       observe(0, 3);
+      check_registers();
+
+      // BIST requested behind a lone MOV
+      // MOVs seven cycles apart are each alone in flight, so the start request can find one between the
+      // collector and its result slot, and BIST must still wait for its commit. A commit after the flag
+      // clear would leave its destination flagged, and a lane op that pairs it with an unflagged register
+      // of its bank would count no conflict. One phase of the stream in seven misses that cycle, so the
+      // stream starts at a TCK edge and the second round moves it by three cycles.
+      source = register_in_bank(12, 1, 4'(0));
+      for (int round = 0; round < 2; round++) begin
+        bist_start_bit(0, previous);
+        tap_instruction(IR_BIST_CTRL);
+        requested = 0;
+        request_end = 0;
+        next_target = 0;
+        fork
+          begin
+            tap_data(1, 64'h1, data_out);
+            request_end = last_tap.update_end_cycle;
+            requested = 1;
+          end
+          begin
+            @(posedge tck);
+            repeat (3 * round) @(posedge clk);
+            while (!requested || cycle <= request_end + 12) begin
+              if (directed.size() == 0)
+                issue(make_instr(OP_MOV, 12, register_in_bank(12, 0, 4'(next_target)), source, source, source,
+                                 16'hFFFF));
+              next_target = (next_target + 1) % 8;
+              repeat (7) @(posedge clk);
+            end
+          end
+        join
+        while (retire_queue.size() > 0 && cycle < request_end + 2000)
+          @(posedge clk);
+        model.bist_complete();
+        model.bist_done = 0;
+        wait_bist(running_seen);
+        model.bist_done = 1;
+        drain();
+        for (int slot = 0; slot < 8; slot++) begin
+          target = register_in_bank(12, 0, 4'(slot));
+          if (!model.flag[12][target])
+            conflict_case(make_instr(OP_LANE, 12, register_in_bank(12, 2, 4'(slot)), target,
+                                     register_in_bank(12, 0, 4'(15)), source, 16'hFFFF), 1,
+                          $sformatf("w12 r%0d after a BIST that started behind a MOV to it", target));
+        end
+      end
       check_registers();
     endtask
 
@@ -1221,6 +1326,17 @@ package salu_tb_tests_pkg;
       lane_latency_min = 1;
       lane_latency_max = 8;
       lane_ready_percent = 90;
+
+      // Flags after a reset from a random start
+      // Registers never written share bank 0 with a written one. The reset has cleared their flags, so
+      // each pair is read from the vector bank in two cycles.
+      issue(make_instr(OP_FILL_RANDOM, 0, 0, 0, 0, 0, 16'hFFFF));
+      drain();
+      for (int slot = 1; slot < 9; slot++)
+        conflict_case(make_instr(OP_LANE, 0, register_in_bank(0, 1, 4'(slot)), register_in_bank(0, 0, 4'(slot)), 0,
+                                 register_in_bank(0, 2, 4'(slot)), 16'hFFFF), 1,
+                      $sformatf("r%0d, never written, with r0 after reset", register_in_bank(0, 0, 4'(slot))));
+
       fill(0, 3, 50);
       for (int warp = 0; warp < 4; warp++)
         for (int bank = 0; bank < 4; bank++)
@@ -1361,6 +1477,8 @@ package salu_tb_tests_pkg;
         seed = 1;
       seed_random(seed, test_name.len() * 131 + int'(test_name[0]));
       model = new();
+      if (test_name == "scan")
+        scan_power_up();
       power_up();
       case (test_name)
         "workload":     test_workload();
