@@ -8,7 +8,8 @@ BENCH_FILES := model/salu_model_pkg.sv tb/salu_tb_pkg.sv tb/salu_tb_sched.sv tb/
 BENCH_DESIGN := $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard sim/*.v))
 BENCH_PERIOD_NS := 0.7407
 BENCH_RUNS := test=workload test=masks test=conflicts test=uniform test=backpressure test=resets \
-	test=bist test=tap test=axi test=scan test=random,seed=1 test=random,seed=2
+	test=bist test=tap test=axi test=scan,verilator+rand+reset+2,verilator+seed+6 \
+	test=random,seed=1 test=random,seed=2
 BENCH_EXE := $(BENCH_BUILD)/verilator/$(BENCH_TOP)
 BENCH_THREADS ?= 4
 
@@ -21,7 +22,7 @@ bench-build: $(BENCH_EXE)
 
 $(BENCH_EXE): $(BENCH_FILES) $(BENCH_DESIGN)
 	@mkdir -p $(BENCH_BUILD)
-	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(BENCH_THREADS) \
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(BENCH_THREADS) --x-initial unique \
 		--top-module $(BENCH_TOP) -Mdir $(BENCH_BUILD)/verilator -o $(BENCH_TOP) \
 		$(BENCH_FILES) $(BENCH_DESIGN) > $(BENCH_BUILD)/verilator.log 2>&1 \
 		|| { grep -A3 '%Error' $(BENCH_BUILD)/verilator.log | head -40; exit 1; }
