@@ -1,23 +1,35 @@
-# salu: synthesis and layout up to placement
+# salu: synthesis and layout
 
 BUILD := build/salu
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 NETLIST := $(BUILD)/synth/salu.v
 RESULTS := $(BUILD)/results/asap7/salu/base
+REPORTS := $(BUILD)/reports/asap7/salu/base
 STAMPS := $(BUILD)/stamps
+PYTHON_EXE ?= python3
 
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 SYNTH_INPUTS = $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
 FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FILES) flow/config.mk tools/flow.mk flow/columns.tcl flow/floorplan.tcl \
 	flow/pins.tcl flow/scan.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS = $(RESULTS)/2_floorplan.def $(SDC_FILES) flow/config.mk tools/flow.mk flow/scan.tcl flow/scan_stitch.tcl
+CTS_INPUTS = $(RESULTS)/3_place.def $(SDC_FILES) flow/config.mk tools/flow.mk flow/clock_tree.tcl flow/clock_repair.tcl
+GRT_INPUTS = $(RESULTS)/4_cts.def flow/config.mk tools/flow.mk flow/route_check.tcl
+ROUTE_INPUTS = $(RESULTS)/5_1_grt.def flow/config.mk tools/flow.mk
+FINAL_INPUTS = $(RESULTS)/5_route.def flow/config.mk tools/flow.mk flow/final_report.tcl flow/final_timing.tcl
 
 include tools/flow.mk
+include tools/sim.mk
 
-.PHONY: synth floorplan place check ir FORCE
+.PHONY: synth floorplan place cts grt route final picture check ir clocks cells scan FORCE
 synth: $(NETLIST)
 floorplan: $(RESULTS)/2_floorplan.def
 place: $(RESULTS)/3_place.def
+cts: $(RESULTS)/4_cts.def
+grt: $(RESULTS)/5_1_grt.def
+route: $(RESULTS)/5_route.def
+final: $(RESULTS)/6_final.gds
+picture: $(BUILD)/layout.png
 ir: $(BUILD)/ir_estimate.log
 
 check: $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def
@@ -28,6 +40,10 @@ check: $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def
 $(STAMPS)/synth: FORCE
 $(STAMPS)/floorplan: $(NETLIST) FORCE
 $(STAMPS)/place: $(RESULTS)/2_floorplan.def FORCE
+$(STAMPS)/cts: $(RESULTS)/3_place.def FORCE
+$(STAMPS)/grt: $(RESULTS)/4_cts.def FORCE
+$(STAMPS)/route: $(RESULTS)/5_1_grt.def FORCE
+$(STAMPS)/final: $(RESULTS)/5_route.def FORCE
 $(STAMPS)/%:
 	@mkdir -p $(@D)
 	@sha256sum $($(shell echo $* | tr a-z A-Z)_INPUTS) > $@.new
@@ -49,5 +65,43 @@ $(RESULTS)/3_place.def: $(STAMPS)/place
 	$(ORFS) do-place > $(BUILD)/place.log 2>&1
 	$(call EXPORT_DEF,$(RESULTS)/3_place.odb,$@)
 
+$(RESULTS)/4_cts.def: $(STAMPS)/cts
+	$(ORFS) do-cts > $(BUILD)/cts.log 2>&1
+	$(call EXPORT_DEF,$(RESULTS)/4_cts.odb,$@)
+
+# Global routing stops short of detailed routing, so that the congestion map can be read first.
+$(RESULTS)/5_1_grt.def: $(STAMPS)/grt
+	$(ORFS) do-grt > $(BUILD)/grt.log 2>&1
+	$(call EXPORT_DEF,$(RESULTS)/5_1_grt.odb,$@)
+	$(PYTHON_EXE) flow/congestion_map.py $@ $(REPORTS)/5_global_route_congestion.rpt $(BUILD)/congestion.png
+	grep "^salu route" $(BUILD)/grt.log
+
+$(RESULTS)/5_route.def: $(STAMPS)/route
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(BUILD)/route.log 2>&1
+	$(call EXPORT_DEF,$(RESULTS)/5_route.odb,$@)
+
+$(RESULTS)/6_final.gds: $(STAMPS)/final
+	$(ORFS) do-finish > $(BUILD)/final.log 2>&1
+	$(ORFS) do-gds >> $(BUILD)/final.log 2>&1
+	grep "^salu final" $(BUILD)/final.log
+
+$(BUILD)/layout.png: $(RESULTS)/6_final.gds flow/layout_picture.tcl
+	PICTURE_DEF=$(RESULTS)/6_final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit flow/layout_picture.tcl > $@.log 2>&1
+
 $(BUILD)/ir_estimate.log: $(RESULTS)/3_place.def flow/ir_estimate.tcl
 	$(ORFS) run RUN_SCRIPT=flow/ir_estimate.tcl > $@ 2>&1
+
+# Own checks of the finished layout; CLOCK_STAGE=4_cts reports the tree before routing.
+CLOCK_STAGE ?= 6_final
+clocks: $(RESULTS)/6_final.gds
+	$(ORFS) run RUN_SCRIPT=scripts/clock_report.tcl CLOCK_REPORT_DB=$(RESULTS)/$(CLOCK_STAGE).odb \
+		$(if $(filter 6_final,$(CLOCK_STAGE)),CLOCK_REPORT_SPEF=$(RESULTS)/6_final.spef) \
+		CLOCK_REPORT_SDC=constraints/func.sdc > $(BUILD)/clock_report.log 2>&1; \
+	status=$$?; sed -n '/^clock  /,$$p' $(BUILD)/clock_report.log; exit $$status
+
+cells: $(RESULTS)/6_final.gds
+	scripts/check_cell_mix $(RESULTS)/6_final.def
+
+scan: $(RESULTS)/6_final.gds
+	scripts/check_scan $(RESULTS)/6_final.def $(BUILD)/scan_chains.txt

@@ -42,3 +42,20 @@ export TNS_END_PERCENT = 100
 # Routing layers: signals stay on M2 to M7
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Clock tree: BUFx12f only, built with the SRAMs off the tree; timing is repaired after the
+# SRAM clocks are hung back and the SDC is read again against the built tree
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL = flow/clock_tree.tcl
+export POST_CTS_TCL = flow/clock_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SALU_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+
+# Global routing; detailed routing follows only with setup within 20 ps of met
+export POST_GLOBAL_ROUTE_TCL = flow/route_check.tcl
+export SALU_GRT_SETUP_LIMIT = -20
+
+# Final report
+export PRE_FINAL_REPORT_TCL = flow/final_report.tcl
+export POST_FINAL_REPORT_TCL = flow/final_timing.tcl

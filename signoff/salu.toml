@@ -2,8 +2,14 @@ include = "signoff/salu.limits.toml"
 design = "design.json"
 patience = 3
 
+# The Makefile's build folder; -D build=FOLDER judges another one.
+[vars]
+build = "build/salu"
+
 [files]
-synth = "build/salu/synth/salu.v"
+synth = "$build/synth/salu.v"
+def = "$build/results/asap7/salu/base/6_final.def"
+gds = "$build/results/asap7/salu/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -37,3 +43,5 @@ reason = "scan flops are swapped in after the floorplan and stitched into chains
 
 [power]
 workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
