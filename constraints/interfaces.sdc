@@ -66,12 +66,14 @@ set_output_delay {*}$core_reference -min 0 $scan_outputs
 set core_reset [get_ports rst_n]
 set axi_reset [get_ports aresetn]
 set tap_reset [get_ports trst_n]
-set_input_delay {*}$core_reference -max [expr {0.4 * $core_period}] $core_reset
-set_input_delay {*}$core_reference -min 0 $core_reset
-set_input_delay {*}$axi_reference -max [expr {0.4 * $core_period * $aclk_divide}] $axi_reset
-set_input_delay {*}$axi_reference -min 0 $axi_reset
-set_input_delay {*}$tap_reference -max $tap_budget $tap_reset
-set_input_delay {*}$tap_reference -min 0 $tap_reset
+# The delays count from the clock's source, not from the tree's mean arrival, because the
+# bounds below ignore clock latency as well.
+set_input_delay -clock clk -max [expr {0.4 * $core_period}] $core_reset
+set_input_delay -clock clk -min 0 $core_reset
+set_input_delay -clock aclk -max [expr {0.4 * $core_period * $aclk_divide}] $axi_reset
+set_input_delay -clock aclk -min 0 $axi_reset
+set_input_delay -clock tck -max $tap_budget $tap_reset
+set_input_delay -clock tck -min 0 $tap_reset
 set_max_delay $core_reset_bound -ignore_clock_latency -from $core_reset
 set_max_delay $axi_reset_bound -ignore_clock_latency -from $axi_reset
 set_max_delay 20000 -ignore_clock_latency -from $tap_reset
