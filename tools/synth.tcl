@@ -5,7 +5,7 @@ lassign $argv out_dir sdc_file
 set rtl_files [lrange $argv 2 end]
 file mkdir $out_dir
 
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # Libraries at SS: LVT first (its units and the flops), SLVT for late paths, the SRAMs last
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -50,7 +50,10 @@ read_sdc -read_dir /opt/signoff -read_dir [file dirname $sdc_file] $sdc_file
 # while idle.
 set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 32
 
-synthesize -effort high -stages $out_dir/stages
+# The stages and hints go to one folder for eqcheck, which needs the hints to pair the clock
+# gates with the enables of the RTL.
+synthesize -effort high -stages $out_dir/hints
+write_hints $out_dir/hints
 
 report_results > $out_dir/results.rpt
 report_cell_usage > $out_dir/cell_usage.rpt
