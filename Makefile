@@ -20,6 +20,7 @@ FINAL_INPUTS = $(RESULTS)/5_route.def flow/config.mk tools/flow.mk flow/final_re
 
 include tools/flow.mk
 include tools/sim.mk
+include tools/equiv.mk
 
 .PHONY: synth floorplan place cts grt route final picture check ir clocks cells scan FORCE
 synth: $(NETLIST)
