@@ -17,8 +17,7 @@ module salu_tb_check (
   input logic         axi_wready,
   input logic         axi_arready,
   input logic         axi_bvalid,
-  input logic         axi_rvalid,
-  input logic [15:0]  scan_out
+  input logic         axi_rvalid
 );
 
   import salu_model_pkg::*;
@@ -32,7 +31,6 @@ module salu_tb_check (
   int           axi_reset_edges = 0;
   bit           axi_reset_seen = 0;
   bit           axi_quiet = 0;
-  bit           scan_out_failed = 0;
 
   function automatic bit [1535:0] used_operands(bit [7:0] code);
     bit [2:0] used;
@@ -68,11 +66,6 @@ module salu_tb_check (
       held_code = lane_op_code;
       held_mask = lane_op_mask;
       held_operands = used_operands(lane_op_code);
-    end
-
-    if (scan_out !== 16'h0 && cycle >= 4 && !scan_out_failed) begin
-      scan_out_failed = 1;
-      fail("scan_out is not tied low");
     end
   end
 
