@@ -11,12 +11,18 @@ Run   Stage reached              Cells     WNS ps   TNS ns    Hold    Overflow D
 ===== ========================== ========= ======== ========= ======= ======== ===== ============
 1     placement                  111,290   -129     -32.5     181 v   -        -     39,976
 2     placement                  120,444   -95      -7.6      128 v   -        -     40,408
+3     placement                  83,204    +10.9    0         119 v   -        -     37,627
+4     GDS, whole sign-off        83,204    +18.0    0         -6.5    425      0     44,116 cells
 ===== ========================== ========= ======== ========= ======= ======== ===== ============
 
 Hold counts marked v are violating endpoints with ideal clocks before any hold
-repair. Area is the synthesized cell and SRAM area.
+repair; other hold figures are the worst slack in ps at the fast corner. Overflow
+is the global router's count of tracks over the derated capacity. Area is the
+synthesized cell and SRAM area, or the placed cell area where it says so.
 
 Records:
 
 - `Run 1 <r01_trial_placement.rst>`_: first full-size placement; arbitration to the SRAM pins
 - `Run 2 <r02_registered_grants.rst>`_: grants registered beside the SRAMs; clock-gate inference
+- `Run 3 <r03_sram_inputs_registered.rst>`_: every SRAM input registered beside its macro
+- `Run 4 <r04_first_gds.rst>`_: clock tree, routing, GDS and the first whole sign-off run
