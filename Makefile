@@ -12,7 +12,8 @@ SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 SYNTH_INPUTS = $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
 FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FILES) flow/config.mk tools/flow.mk flow/columns.tcl flow/floorplan.tcl \
 	flow/pins.tcl flow/scan.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
-PLACE_INPUTS = $(RESULTS)/2_floorplan.def $(SDC_FILES) flow/config.mk tools/flow.mk flow/scan.tcl flow/scan_stitch.tcl
+PLACE_INPUTS = $(RESULTS)/2_floorplan.def $(SDC_FILES) flow/config.mk tools/flow.mk flow/port_buffers.tcl flow/scan.tcl \
+	flow/scan_stitch.tcl
 CTS_INPUTS = $(RESULTS)/3_place.def $(SDC_FILES) flow/config.mk tools/flow.mk flow/clock_tree.tcl flow/clock_repair.tcl
 GRT_INPUTS = $(RESULTS)/4_cts.def flow/config.mk tools/flow.mk flow/route_check.tcl
 ROUTE_INPUTS = $(RESULTS)/5_1_grt.def flow/config.mk tools/flow.mk
@@ -22,7 +23,7 @@ include tools/flow.mk
 include tools/sim.mk
 include tools/equiv.mk
 
-.PHONY: synth floorplan place cts grt route final picture check ir clocks cells scan FORCE
+.PHONY: synth floorplan place cts grt route final picture check ir clocks cells scan ports FORCE
 synth: $(NETLIST)
 floorplan: $(RESULTS)/2_floorplan.def
 place: $(RESULTS)/3_place.def
@@ -106,3 +107,6 @@ cells: $(RESULTS)/6_final.gds
 
 scan: $(RESULTS)/6_final.gds
 	scripts/check_scan $(RESULTS)/6_final.def $(BUILD)/scan_chains.txt
+
+ports: $(RESULTS)/6_final.gds
+	scripts/check_port_buffers $(RESULTS)/6_final.def

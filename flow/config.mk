@@ -34,8 +34,11 @@ export MACRO_ROWS_HALO_Y = 2
 export TAPCELL_TCL = flow/tapcell.tcl
 export PDN_TCL = flow/pdn.tcl
 
-# Placement; the scan chains are stitched after global placement
+# Placement; the ports are buffered just before global placement and the scan chains are
+# stitched after it
 export PLACE_DENSITY = 0.60
+export DONT_BUFFER_PORTS = 1
+export PRE_GLOBAL_PLACE_TCL = flow/port_buffers.tcl
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 export TNS_END_PERCENT = 100
 

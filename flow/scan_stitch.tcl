@@ -67,6 +67,18 @@ proc salu_place_near {inst other} {
   $inst setPlacementStatus PLACED
 }
 
+# A port buffer goes inside the core next to its pin, so that the long wire to the chain lies
+# behind the buffer, where repair can buffer it.
+proc salu_place_at_port {inst port} {
+  set pin [[lindex [$port getBPins] 0] getBBox]
+  set core [[ord::get_db_block] getCoreArea]
+  set master [$inst getMaster]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
 set total [llength $order]
 set lockups 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -88,9 +100,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set head_inst [lindex $members 0 1]
   set buffer [odb::dbInst_create $block $port_buffer "scan_in_buffer_$chain"]
   [$buffer findITerm A] connect $in_net
+  $in_net setDoNotTouch 1
   set previous_net [salu_new_net "scan_in_buffered_$chain"]
   [$buffer findITerm Y] connect $previous_net
-  salu_place_near $buffer $head_inst
+  salu_place_at_port $buffer $port
   set previous_clock [lindex $members 0 0]
   set previous_inst $head_inst
 
@@ -125,7 +138,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$chain"]
   [$buffer findITerm A] connect $previous_net
   [$buffer findITerm Y] connect $out_net
-  salu_place_near $buffer $previous_inst
+  $out_net setDoNotTouch 1
+  salu_place_at_port $buffer $port
   puts "salu scan: chain $chain holds [llength $members] flops"
 }
 
