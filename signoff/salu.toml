@@ -45,3 +45,44 @@ reason = "scan flops are swapped in after the floorplan and stitched into chains
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the control port answers only OKAY and SLVERR, whose low bit is 0"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist.done", "u_tap.bist_start"]
+reason = "BIST done enters the TCK domain and the TAP's start bit the core domain, each through two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync_core.meta", "u_reset_sync_core.sync"]
+modes = ["func", "bist"]
+reason = "the core reset is asserted asynchronously and released through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["aresetn"]
+to = ["u_reset_sync_axi.meta", "u_reset_sync_axi.sync"]
+modes = ["func", "bist"]
+reason = "the AXI reset is asserted asynchronously and released through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_group[*].u_group.g_bank[*].u_sram.bist_fail", "u_uniform_bank.g_bank[*].u_sram.bist_fail"]
+to = ["u_tap.dr_shift"]
+reason = "the fail bits hold still once BIST is done, and the TAP captures them only after the synchronized done bit"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+to = ["u_tap.bist_start", "u_tap.dr_shift", "u_tap.ir", "u_tap.ir_shift", "u_tap.state", "u_tap.tdo"]
+reason = "trst_n resets the TAP's flops directly so that the TAP follows TMS from the first TCK edge after release; TMS is held high while trst_n rises, so no TAP flop changes at the release edge"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from clk to aclk flops, added by the stitching after global placement"

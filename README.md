@@ -1,0 +1,70 @@
+# raccoon-salu
+
+raccoon-salu is the register file, uniform-operand detection and scalar
+execution block of a GPU shader core. It holds the vector registers of one
+quarter of a compute unit (four banks of 256 rows by 512 bits in 16 SRAMs),
+collects up to three 512-bit operands per instruction for the 16 vector lanes,
+detects operands that hold one value in every active lane, and runs instructions
+whose operands are all uniform once on a 32-bit scalar datapath. It is
+implemented flat as one level, `salu`, on ASAP7 at 1.35 GHz, with scan, March C-
+memory BIST on all 20 SRAMs and an IEEE 1149.1 TAP.
+
+![Layout of salu](doc/layout.png)
+
+**Status: not signed off.** The full-size design reaches a routed, DRC-clean
+GDS whose netlist is proved equal to the RTL, and the bench, coverage and mutant
+checks pass, but the last whole run of the sign-off command (run 4, commit
+efdeb17) did not end in SIGNOFF PASS. What is open is listed in
+[signoff/pending](signoff/pending) with its figure and cause, and below. The
+RTL is not frozen yet. The figures below come from run 4 unless a row says
+otherwise; [runs/](runs/index.rst) has every run.
+
+## Targets and results
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C | 740.7 ps | setup +18.0 ps (flow), hold at FF -4.1 ps (flow), -6.5 ps (sign-off, one port) | 4 |
+| modes closed | func, capture, shift, bist | 76 of 84 slack items pass; the 8 misses are the one port's hold | 4 |
+| issue rate, full masks | 1.0 | 1.000 (bench workload, 1,200 cycles) | bench |
+| issue rate, split masks | 1.0 | 0.500 into one bank (listed miss, see the specification) | bench |
+| operand latency | at most 6 cycles | 6 | bench |
+| synthesized cells | about 85,000 | 83,204 | 3 |
+| utilization at the floorplan | 58% | 58.0% (64% after routing) | 4 |
+| outline | 3:1, long side north | 464.1 x 154.7 um die | 4 |
+| port register skew | within 37 ps of the mean | -19.5 to +8.4 ps | 4 |
+| SLVT share | at most 28% | 4.6% | 4 |
+| scan chains | 16, lengths within 1% | 1,684 to 1,685 flops, one lockup latch | 4 |
+| SRAMs | 20 | 16 fakeram_256x128, 4 fakeram7_256x32 | 4 |
+| router DRC, LVS, DRC deck | clean | clean | 4 |
+| equivalence, final netlist against RTL | proved | proved (eqcheck, 38 s; sign-off equiv and rtl pass) | 4 |
+| coverage | 90% lines and branches | 99.1% lines, 93.6% branches | bench |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | bench |
+| IR drop | 2.4% at the workload | not measured yet (power run failed on a bench check, since fixed) | 4 |
+| idle power | within 15% of full load | not measured yet | - |
+
+## Building
+
+The flow needs the installed sign-off command `signoff`, OpenROAD-flow-scripts
+at `$FLOW_HOME` with its ASAP7 platform, Verilator, Python 3, and the team's
+synthesis, layout, simulation and equivalence tools, whose versions and roles
+are listed in [tools/README.rst](tools/README.rst).
+
+| Command | What it does |
+|---|---|
+| `.ci/run` | the landing checks: sign-off of the sources (lock, design, bench, mutants), the flow at full size, the early sign-off of the placed design and the floorplan check; it ends with a line `N passed, M failed` |
+| `make synth` | synthesis into `build/salu/synth/` |
+| `make floorplan`, `make place` | floorplan with pins, macros, taps, grid and scan flops; placement at the slow corner |
+| `make check` | holds the floorplan and the placed design to the outline, pin, macro and tap targets |
+| `make bench` | the testbench runs in the simulator (see `tools/sim.mk`) |
+
+Build results go to `build/`, which may be a link to a cache folder. A stage is
+redone when the content of its inputs changes.
+
+## Documents
+
+- [Specification](doc/specification.rst): function, pipeline, writeback, BIST, TAP, resets
+- [Interface](doc/interface.rst): ports, timing, register map, what happens when requests meet
+- [Floorplan and clocking plan](doc/plan.rst): outline, SRAM columns, budgets, clock tree, power grid
+- [Integration notes](doc/integration.rst)
+- [Design review](doc/design_review.rst): cases that broke the plan, fixes and the tests that cover them
+- [Runs](runs/index.rst): the table of implementation runs and a record of each run that decided something
