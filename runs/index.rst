@@ -13,6 +13,7 @@ Run   Stage reached              Cells     WNS ps   TNS ns    Hold    Overflow D
 2     placement                  120,444   -95      -7.6      128 v   -        -     40,408
 3     placement                  83,204    +10.9    0         119 v   -        -     37,627
 4     GDS, whole sign-off        83,204    +18.0    0         -6.5    425      0     44,116 cells
+5     GDS, partial sign-off      83,204    +32.5    0         +4.9    540      0     44,234 cells
 ===== ========================== ========= ======== ========= ======= ======== ===== ============
 
 Hold counts marked v are violating endpoints with ideal clocks before any hold
@@ -26,3 +27,4 @@ Records:
 - `Run 2 <r02_registered_grants.rst>`_: grants registered beside the SRAMs; clock-gate inference
 - `Run 3 <r03_sram_inputs_registered.rst>`_: every SRAM input registered beside its macro
 - `Run 4 <r04_first_gds.rst>`_: clock tree, routing, GDS and the first whole sign-off run
+- `Run 5 <r05_port_buffers.rst>`_: port buffers kept through placement; slack and electrical pass

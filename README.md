@@ -11,35 +11,39 @@ memory BIST on all 20 SRAMs and an IEEE 1149.1 TAP.
 
 ![Layout of salu](doc/layout.png)
 
-**Status: not signed off.** The full-size design reaches a routed, DRC-clean
-GDS whose netlist is proved equal to the RTL, and the bench, coverage and mutant
-checks pass, but the last whole run of the sign-off command (run 4, commit
-efdeb17) did not end in SIGNOFF PASS. What is open is listed in
-[signoff/pending](signoff/pending) with its figure and cause, and below. The
-RTL is not frozen yet. The figures below come from run 4 unless a row says
-otherwise; [runs/](runs/index.rst) has every run.
+**Status: not signed off.** The full-size design reaches a routed, DRC- and
+LVS-clean GDS whose netlist is proved equal to the RTL, timing passes in all four
+modes at the slow, typical and fast corners, and the bench, coverage and mutant
+checks pass. No whole run of the sign-off command has ended in SIGNOFF PASS yet:
+the last whole run (run 4, commit efdeb17) failed on items that later commits
+mended (run 5), and the IR-drop and power checks have not yet completed on any
+layout. Open items stand in [signoff/pending](signoff/pending) with their
+figures and causes. The RTL is not frozen yet. The figures below come from run 5
+(commit b1a5ba1) unless a row says otherwise; [runs/](runs/index.rst) has every
+run.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 740.7 ps | setup +18.0 ps (flow), hold at FF -4.1 ps (flow), -6.5 ps (sign-off, one port) | 4 |
-| modes closed | func, capture, shift, bist | 76 of 84 slack items pass; the 8 misses are the one port's hold | 4 |
+| core clock at SS, 0.63 V, 100 C | 740.7 ps | setup +38.5 ps, hold +4.9 ps (sign-off, every mode and corner) | 5 |
+| modes closed | func, capture, shift, bist | slack 84 of 84 items, electrical 25 of 25 | 5 |
 | issue rate, full masks | 1.0 | 1.000 (bench workload, 1,200 cycles) | bench |
-| issue rate, split masks | 1.0 | 0.500 into one bank (listed miss, see the specification) | bench |
+| issue rate, split masks | 1.0 | 0.500 into one bank (open, see the specification) | bench |
 | operand latency | at most 6 cycles | 6 | bench |
 | synthesized cells | about 85,000 | 83,204 | 3 |
-| utilization at the floorplan | 58% | 58.0% (64% after routing) | 4 |
-| outline | 3:1, long side north | 464.1 x 154.7 um die | 4 |
-| port register skew | within 37 ps of the mean | -19.5 to +8.4 ps | 4 |
-| SLVT share | at most 28% | 4.6% | 4 |
-| scan chains | 16, lengths within 1% | 1,684 to 1,685 flops, one lockup latch | 4 |
-| SRAMs | 20 | 16 fakeram_256x128, 4 fakeram7_256x32 | 4 |
+| utilization at the floorplan | 58% | 58.0% (64% after routing) | 5 |
+| outline | 3:1, long side north | 464.1 x 154.7 um die | 5 |
+| pin sides and lane order | as planned | pass (own floorplan check) | 5 |
+| port register skew | within 37 ps of the mean | lane -19.3 to +13.8 ps, sched -10.1 to +4.2, axi -5.0 to +4.0 | 5 |
+| clock slew at typical | at most 60 ps | 35.7 ps | 5 |
+| SLVT share | at most 28% | 3.8% | 5 |
+| scan chains | 16, lengths within 1% | 1,687 to 1,688 flops, one lockup latch | 5 |
 | router DRC, LVS, DRC deck | clean | clean | 4 |
-| equivalence, final netlist against RTL | proved | proved (eqcheck, 38 s; sign-off equiv and rtl pass) | 4 |
-| coverage | 90% lines and branches | 99.1% lines, 93.6% branches | bench |
+| equivalence, final netlist against RTL | proved | proved (own eqcheck step, about 30 s; sign-off equiv and rtl pass) | 4, 5 |
+| coverage | 90% lines and branches | 99.1% lines, 93.5% branches | bench |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | bench |
-| IR drop | 2.4% at the workload | not measured yet (power run failed on a bench check, since fixed) | 4 |
+| IR drop | 2.4% at the workload | not measured yet | - |
 | idle power | within 15% of full load | not measured yet | - |
 
 ## Building
