@@ -58,7 +58,10 @@ are listed in [tools/README.rst](tools/README.rst).
 | `.ci/run` | the landing checks: sign-off of the sources (lock, design, bench, mutants), the flow at full size, the early sign-off of the placed design and the floorplan check; it ends with a line `N passed, M failed` |
 | `make synth` | synthesis into `build/salu/synth/` |
 | `make floorplan`, `make place` | floorplan with pins, macros, taps, grid and scan flops; placement at the slow corner |
+| `make cts`, `make grt`, `make route`, `make final`, `make picture` | clock tree, global routing with a congestion map, detailed routing, fill and GDS, the layout picture |
 | `make check` | holds the floorplan and the placed design to the outline, pin, macro and tap targets |
+| `make equiv` | proves the final netlist equal to the RTL |
+| `make clocks`, `make cells`, `make scan`, `make ports` | own checks of the routed design: insertion and skew per clock and port group, utilization and Vt mix, scan chains and lockups (also writes the chain definitions), port buffers |
 | `make bench` | the testbench runs in the simulator (see `tools/sim.mk`) |
 
 Build results go to `build/`, which may be a link to a cache folder. A stage is
