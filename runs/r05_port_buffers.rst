@@ -45,6 +45,10 @@ between SS and FF means another buffer count only trades one corner for the
 other. The fix is to tune the chain after global routing, or to build part of the
 delay from wire.
 
-Checked on run 5 by the sign-off command: electrical and slack in every mode and
-corner (on the scratch build of the same commit). Not yet run whole on this
-layout.
+Checked on run 5 by the sign-off command, in partial runs: electrical and slack
+in every mode and corner, and structure, crossings, gate simulation (24 of 24
+runs on the synthesized and final netlists), power (226.7 mW, of which 134.4 mW
+is the SRAMs at their assumed figures, so an estimate) and static IR drop (1.31%,
+9.2 mV, with each rail fed over its 36 M9 pin shapes, not over the bump array
+that the requirement describes). The CI script passed on a clean clone. Not yet
+run whole on this layout, so no figures are recorded in runs/signoff.csv.

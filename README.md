@@ -16,8 +16,8 @@ LVS-clean GDS whose netlist is proved equal to the RTL, timing passes in all fou
 modes at the slow, typical and fast corners, and the bench, coverage and mutant
 checks pass. No whole run of the sign-off command has ended in SIGNOFF PASS yet:
 the last whole run (run 4, commit efdeb17) failed on items that later commits
-mended (run 5), and the IR-drop and power checks have not yet completed on any
-layout. Open items stand in [signoff/pending](signoff/pending) with their
+mended (run 5). On run 5, structure, crossings, gate simulation, power, IR drop,
+electrical and slack pass, each run alone rather than in one whole run. Open items stand in [signoff/pending](signoff/pending) with their
 figures and causes. The RTL is not frozen yet. The figures below come from run 5
 (commit b1a5ba1) unless a row says otherwise; [runs/](runs/index.rst) has every
 run.
@@ -43,7 +43,8 @@ run.
 | equivalence, final netlist against RTL | proved | proved (own eqcheck step, about 30 s; sign-off equiv and rtl pass) | 4, 5 |
 | coverage | 90% lines and branches | 99.1% lines, 93.5% branches | bench |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | bench |
-| IR drop | 2.4% at the workload | not measured yet | - |
+| IR drop | 2.4% at the workload | 1.31% (9.2 mV) fed from the grid's 36 M9 pin shapes per rail; the bump model of the requirement is not built yet | 5 |
+| power at the workload | none | 226.7 mW, 134.4 mW of it SRAMs at the assumed figures (estimate) | 5 |
 | idle power | within 15% of full load | not measured yet | - |
 
 ## Building
