@@ -40,7 +40,7 @@ run.
 | SLVT share | at most 28% | 3.8% | 5 |
 | scan chains | 16, lengths within 1% | 1,687 to 1,688 flops, one lockup latch | 5 |
 | router DRC, LVS, DRC deck | clean | clean | 4 |
-| equivalence, final netlist against RTL | proved | proved (own eqcheck step, about 30 s; sign-off equiv and rtl pass) | 4, 5 |
+| equivalence, final netlist against RTL | proved | proved (own equivalence step, about 30 s; sign-off equiv and rtl pass) | 4, 5 |
 | coverage | 90% lines and branches | 99.1% lines, 93.5% branches | bench |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | bench |
 | IR drop | 2.4% at the workload | 1.31% (9.2 mV) fed from the grid's 36 M9 pin shapes per rail; the bump model of the requirement is not built yet | 5 |
