@@ -47,6 +47,14 @@ run.
 | power at the workload | none | 226.7 mW, 134.4 mW of it SRAMs at the assumed figures (estimate) | 5 |
 | idle power | within 15% of full load | not measured yet | - |
 
+## Proposed RTL freeze
+
+The RTL of commit a4fc490 (unchanged since) is proposed for freeze. It
+synthesizes to 83,204 cells (37,627 um2 with the SRAMs), and 58% utilization of
+cells and SRAMs at the floorplan gives a die of 464.1 x 154.7 um (71,806 um2)
+and a core of 69,151 um2, which can join the limits as the goal on
+`die_area_um2`.
+
 ## Building
 
 The flow needs the installed sign-off command `signoff`, OpenROAD-flow-scripts
