@@ -91,7 +91,7 @@ $(BUILD)/layout.png: $(RESULTS)/6_final.gds flow/layout_picture.tcl
 	PICTURE_DEF=$(RESULTS)/6_final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit flow/layout_picture.tcl > $@.log 2>&1
 
-$(BUILD)/ir_estimate.log: $(RESULTS)/3_place.def flow/ir_estimate.tcl
+$(BUILD)/ir_estimate.log: $(RESULTS)/4_cts.def flow/ir_estimate.tcl
 	$(ORFS) run RUN_SCRIPT=flow/ir_estimate.tcl > $@ 2>&1
 
 # Own checks of the finished layout; CLOCK_STAGE=4_cts reports the tree before routing.

@@ -13,11 +13,13 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# Mesh under the bumps, with M7 straps to join M6 and M8: each rail every 12.8 um, VDD and VSS evenly interleaved, so that any bump of the
-# 50 um array lands on a strap of its own net
+# Mesh under the bumps. Each bump of the 50 um array feeds one rail only, so M8 and M9 carry
+# the current sideways for up to 70 um and are filled to their width and spacing limits (2 um
+# every 3 um, VDD and VSS alternating). M7 joins them to M6 at half that density, because M7
+# also carries signals.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 5.856 -pitch 12.8 -offset 3.2
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.8 -pitch 12.8 -offset 3.2
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.8 -pitch 12.8 -offset 3.2
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -1,4 +1,4 @@
-include = "signoff/salu.limits.toml"
+include = ["signoff/salu.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 patience = 3
 
