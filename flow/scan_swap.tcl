@@ -31,3 +31,33 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "salu scan: $swapped flops swapped for scan flops, $kept left as they are"
+
+# Clock gates that synthesis inferred come with their test enable tied low, so in shift their
+# registers would get no clock. Each one's SE moves to scan_en, and tie cells left without a
+# load go.
+set gates 0
+set ties {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set term [$inst findITerm SE]
+  set net [$term getNet]
+  if {$net eq $scan_enable} continue
+  set driver ""
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} { set driver [$other getInst] }
+  }
+  if {$driver eq "" || ![string match TIELO* [[$driver getMaster] getName]]} {
+    error "salu scan: test enable of [$inst getName] is neither scan_en nor tied low"
+  }
+  $term disconnect
+  $term connect $scan_enable
+  dict set ties [$driver getName] $net
+  incr gates
+}
+dict for {name net} $ties {
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy [$block findInst $name]
+    odb::dbNet_destroy $net
+  }
+}
+puts "salu scan: $gates clock gates moved from a tied-low test enable to scan_en"
