@@ -19,9 +19,21 @@ GRT_INPUTS = $(RESULTS)/4_cts.def flow/config.mk tools/flow.mk flow/route_check.
 ROUTE_INPUTS = $(RESULTS)/5_1_grt.def flow/config.mk tools/flow.mk
 FINAL_INPUTS = $(RESULTS)/5_route.def flow/config.mk tools/flow.mk flow/final_report.tcl flow/final_timing.tcl
 
+# Simulation models of the netlist's cells: the kit's RVT models renamed for LVT and SLVT, beside
+# the own models in sim/
+SIM_MODELS := $(sort $(wildcard sim/*.v))
+CELL_MODELS := $(BUILD)/cells/asap7_cells.v
+
 include tools/flow.mk
 include tools/sim.mk
 include tools/equiv.mk
+include tools/scan_sim.mk
+include tools/bist_sim.mk
+include tools/power.mk
+
+$(CELL_MODELS): scripts/cell_models $(SIM_MODELS)
+	@mkdir -p $(@D)
+	scripts/cell_models $(FLOW_HOME)/platforms/asap7/verilog/stdcell $@ $(SIM_MODELS)
 
 .PHONY: synth floorplan place cts grt route final picture check ir clocks cells scan ports FORCE
 synth: $(NETLIST)

@@ -12,6 +12,10 @@ package salu_tb_tests_pkg;
     static longint release_cycle = 0;
     static longint axi_release_cycle = 0;
 
+    // Idle run: settling after the power-up reset, then the measured window
+    localparam int IDLE_SETTLE_CYCLES = 200;
+    localparam int IDLE_WINDOW_CYCLES = 1000;
+
     // Run control
     static task settle(int cycles = 8);
       repeat (cycles) @(posedge clk);
@@ -1421,6 +1425,37 @@ package salu_tb_tests_pkg;
       check_registers();
     endtask
 
+    // Clocks and resets only, for idle power. The lanes stay ready, so a lane op that rose in the
+    // window would reach the scoreboard and be counted.
+    static task test_idle();
+      int     lane_ops;
+      int     retires;
+      int     failed;
+      longint first;
+
+      lane_ready_percent = 100;
+      settle(IDLE_SETTLE_CYCLES);
+
+      lane_ops = checks[CHECK_LANE_OP];
+      retires = checks[CHECK_RETIRE];
+      failed = failures;
+      first = cycle + 1;
+      $display("FIGURE idle_start_ns %0.1f", real'(first) * period_ns);
+      $display("FIGURE idle_end_ns %0.1f", real'(first + IDLE_WINDOW_CYCLES) * period_ns);
+      while (cycle < first + IDLE_WINDOW_CYCLES)
+        @(posedge clk);
+      settle(2);
+
+      failed = failures - failed;
+      check(CHECK_FIGURE, checks[CHECK_LANE_OP] == lane_ops,
+            $sformatf("%0d lane ops in the idle window", checks[CHECK_LANE_OP] - lane_ops));
+      check(CHECK_FIGURE, checks[CHECK_RETIRE] == retires,
+            $sformatf("%0d retire reports in the idle window", checks[CHECK_RETIRE] - retires));
+      check(CHECK_FIGURE, failed == 0, $sformatf("checks that failed in the idle window: %0d", failed));
+      check(CHECK_FIGURE, bench_idle() && axi_requested == axi_finished && tap_requested == tap_finished,
+            "the bench issued something in the idle window");
+    endtask
+
     // Smallest check counts that show a run did its work
     static task require(check_kind_t kind, int minimum);
       if (checks[kind] < minimum)
@@ -1460,6 +1495,7 @@ package salu_tb_tests_pkg;
         "axi": require(CHECK_AXI, 350);
         "scan": require(CHECK_RETIRE, 2800);
         "random": require(CHECK_RETIRE, 10000);
+        "idle": require(CHECK_FIGURE, 4);
         default: ;
       endcase
       require(CHECK_PORT, 1);
@@ -1492,6 +1528,7 @@ package salu_tb_tests_pkg;
         "axi":          test_axi();
         "scan":         test_scan();
         "random":       test_random();
+        "idle":         test_idle();
         default:        fail($sformatf("unknown test %s", test_name));
       endcase
       finish_run();
