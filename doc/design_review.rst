@@ -171,8 +171,9 @@ Second review
        the worst alignment to the block, and the grid is sized for that before
        the outline is frozen (Floorplan and clocking plan, Power grid and IR
        drop).
-     - the IR estimate at placement, then sign-off's ir check with those
-       sources. Neither has run yet.
+     - the IR estimate after the clock tree at eight alignments (3.76% with
+       the first mesh, 1.84% once M8 and M9 were filled), then sign-off's ir
+       check with pads at the worst alignment (1.80%, run 6)
    * - R17
      - A synchronizer on the release of ``trst_n`` made the TAP ignore the first
        two ``tck`` edges after it.

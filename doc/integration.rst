@@ -106,8 +106,12 @@ bumps. It is designed for a bump array at 50 um pitch in which neighbouring bump
 alternate between VDD and VSS, at any alignment to the block. The block's static
 IR limit of 3% at 1.25 times peak load covers the drop from the bumps down to the
 cells. Drop above the bumps (package and bump resistance) belongs to the chip's
-budget. The SRAM powers used for the grid are estimates (4 mW for each
-``fakeram_256x128`` and 1.5 mW for each ``fakeram7_256x32``). A chip whose bump
+budget. The mesh has 2 um straps every 3 um on both M8 (horizontal) and M9
+(vertical), VDD and VSS alternating, and each bump is modelled as a 16 um pad
+that touches the M9 straps of its rail. At the worst alignment the drop is 1.80%
+of 0.7 V at the workload's power, against 2.4%. The SRAM powers used for the
+grid are estimates (4 mW for each ``fakeram_256x128`` and 1.5 mW for each
+``fakeram7_256x32``). A chip whose bump
 array differs from this needs the IR check of the block run again with its bump
 positions.
 

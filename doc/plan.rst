@@ -365,29 +365,38 @@ scaling, not a model of our grid.
 Sizing the grid
 ---------------
 
-The grid therefore needs about half the resistance behind that figure. We start from M8 and M9 straps at the layers' maximum width of 2 um,
-alternating VDD and VSS at 5 um, so each rail has 20% of each layer, and from the
-M5/M6 straps over the cell rows and macros. The IR estimate at placement then runs
-with the SRAMs' assumed power and with one source point on M9 at each bump, for
-eight offsets of a VDD bump from the outline's south-west corner (x in 0, 25, 50
-and 75 um, y in 0 and 25 um). Together these cover all alignments on a 25 um step, because a shift
-of 50 um in y equals one of 50 um in x with the rails swapped. We widen the straps
-until the worst offset shows at most 2.0%, which keeps 20% of the limit in
-reserve, and this has to be done before the outline is frozen. Sign-off's ir
-check then uses the same sources at the worst offset.
+The grid therefore needs about half the resistance behind that figure. Signals
+end on M7, so M8 and M9 belong to the supply alone, and we fill both with straps at
+the layer's maximum width of 2 um and the 1 um spacing that wide straps need,
+alternating VDD and VSS. Each rail then has a third of each layer. M7 straps of
+0.544 um every 12.8 um for each rail join the mesh to the M5/M6 straps over the
+cell rows and macros, and we keep them sparse because M7 also carries signals.
+
+The IR estimate (``make ir``) runs after the clock tree, because before it each
+clock gate carries its whole gated net alone and shows a hot spot that the tree
+spreads. It takes the SRAMs' assumed power and one 16 um pad on M9 at each bump,
+for eight offsets of a VDD bump from the die's lower left corner (x in 0, 25, 50
+and 75 um, y in 0 and 25 um). Together these cover all alignments on a 25 um
+step, because a shift of 50 um in y equals one of 50 um in x with the rails
+swapped. The first mesh, 1.6 um straps every 12.8 um for each rail, read 3.76% at
+the worst offset on the routed layout. The full M8/M9 fill reads 1.84%, with the
+worst case on VSS with the first VDD bump at (50, 25) um. Sign-off's ir check takes
+the same pads at that offset (``scripts/bump_sources`` writes them into
+``signoff/bumps.toml``) and reads 1.80% (run 6).
 
 Checks
 ======
 
-Nothing in this plan has been measured yet. The figures are checked by these
-runs, in this order:
+The figures of this plan were checked by these runs, in this order, and the run
+records give the results:
 
 * the first full-size synthesis, for the cell count and area, which fix the
-  outline at RTL freeze
+  outline at RTL freeze (runs 1 to 3)
 * the floorplan check in CI, for utilization, keep-outs, pin sides, macro
   orientation and routing layers
 * placed timing at the slow corner, for the arbitrate path and the
-  ``lane_op_ready`` hold
-* the IR estimate at placement, for the grid
+  ``lane_op_ready`` hold (runs 1 to 3)
 * the first clock tree, for insertion delay, the early SRAM clock and the port
-  register window.
+  register window (runs 4 and 5)
+* the IR estimate after the clock tree and sign-off's ir check with the bumps,
+  for the grid (run 6).
