@@ -35,7 +35,7 @@ $(CELL_MODELS): scripts/cell_models $(SIM_MODELS)
 	@mkdir -p $(@D)
 	scripts/cell_models $(FLOW_HOME)/platforms/asap7/verilog/stdcell $@ $(SIM_MODELS)
 
-.PHONY: synth floorplan place cts grt route final picture check ir clocks cells scan ports FORCE
+.PHONY: synth floorplan place cts grt route final picture check ir clocks cells scan ports signoff FORCE
 synth: $(NETLIST)
 floorplan: $(RESULTS)/2_floorplan.def
 place: $(RESULTS)/3_place.def
@@ -122,3 +122,18 @@ scan: $(RESULTS)/6_final.gds
 
 ports: $(RESULTS)/6_final.gds
 	scripts/check_port_buffers $(RESULTS)/6_final.def
+
+# The whole sign-off from a clean checkout: the layout, the sign-off command, and the own checks
+# of what the command does not measure. Every part runs even when an earlier one fails.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_THREADS ?= 4
+SIGNOFF_FLAGS ?=
+OWN_CHECKS := check equiv clocks cells scan ports scan-flush xcheck bist-netlist idle-power
+signoff: $(RESULTS)/6_final.gds $(BUILD)/layout.png
+	@status=0; \
+	signoff run signoff/salu.toml -j $(SIGNOFF_THREADS) --out build/signoff/salu $(SIGNOFF_FLAGS) || status=1; \
+	for target in $(OWN_CHECKS); do \
+		echo "=== $$target"; \
+		$(MAKE) --no-print-directory $$target || { echo "=== $$target FAIL"; status=1; }; \
+	done; \
+	exit $$status
