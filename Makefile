@@ -30,6 +30,7 @@ include tools/equiv.mk
 include tools/scan_sim.mk
 include tools/bist_sim.mk
 include tools/power.mk
+include tools/views.mk
 
 $(CELL_MODELS): scripts/cell_models $(SIM_MODELS)
 	@mkdir -p $(@D)
@@ -128,7 +129,7 @@ ports: $(RESULTS)/6_final.gds
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_THREADS ?= 4
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := check equiv clocks cells scan ports scan-flush xcheck bist-netlist idle-power
+OWN_CHECKS := check equiv clocks cells scan ports scan-flush xcheck bist-netlist idle-power views
 signoff: $(RESULTS)/6_final.gds $(BUILD)/layout.png
 	@status=0; \
 	signoff run signoff/salu.toml -j $(SIGNOFF_THREADS) --out build/signoff/salu $(SIGNOFF_FLAGS) || status=1; \

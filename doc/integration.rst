@@ -118,21 +118,65 @@ positions.
 Hand-off views
 ==============
 
-The Makefile builds these views from the routed database.
+``make views`` writes the block's views from the routed database into
+``build/salu/views/`` and then checks each of them against the routed netlist.
+The scan chain definitions come from ``make scan`` and the simulation results
+from their own targets.
 
-================================ =========================================================================
-View                             Contents
-================================ =========================================================================
-GDS                              the routed block merged with the kit's cell and SRAM layouts
-LEF                              abstract with signal pins on M4 to M7, the supply mesh on M8/M9,
-                                 and obstructions on M1 to M7
-Liberty                          timing views of the block at the slow, fast and typical corners
-netlist                          the routed Verilog netlist with scan chains and lockup latches
-SPEF                             extracted parasitics at each corner
-SDC                              constraints for the functional, BIST, scan capture and scan shift modes
-scan chain definitions           the 16 chains with their order, scan inputs and outputs
-BIST and scan simulation results the gate-level BIST run and the scan shift run through all 16 chains
-================================ =========================================================================
+================================ ======================= ==================================================
+View                             File                    Contents
+================================ ======================= ==================================================
+GDS                              ``salu.gds``            the routed block merged with the kit's cell layouts
+LEF                              ``salu.lef``            abstract of 464.13 x 154.71 um with the signal pins on
+                                                         M4 to M7, the M9 straps as ``VDD`` and ``VSS`` pins,
+                                                         and obstructions over the whole outline
+Liberty                          ``salu_slow.lib``,      timing views of the block at SS (0.63 V, 100 C),
+                                 ``salu_typical.lib``,   TT (0.70 V, 25 C) and FF (0.77 V, 0 C), each with
+                                 ``salu_fast.lib``       one cell ``salu`` in a library of the file's name
+netlist                          ``salu.v``              the routed Verilog netlist with scan chains and
+                                                         lockup latches
+SPEF                             ``salu_slow.spef``,     extracted parasitics, one file for each corner
+                                 ``salu_typical.spef``,
+                                 ``salu_fast.spef``
+SDC                              ``salu_func.sdc``,      constraints for the functional, scan capture,
+                                 ``salu_capture.sdc``,   scan shift and BIST modes, flattened so that each
+                                 ``salu_shift.sdc``,     stands alone
+                                 ``salu_bist.sdc``
+scan chain definitions           ``scan_chains.txt``     the 16 chains with their order, scan inputs and
+                                                         outputs
+BIST and scan simulation results                         the gate-level BIST run and the scan shift run
+                                                         through all 16 chains
+================================ ======================= ==================================================
+
+The SRAM cells in the GDS are empty, because the kit's ``fakeram_256x128`` and
+``fakeram7_256x32`` come without a layout. The chip's GDS merge must supply the
+layouts of the real memories.
+
+The LEF obstructs every layer from M1 to M9 (and the Vt implant layers) over the
+whole outline, so the chip routes nothing across the block. The M8 mesh lies under
+that obstruction, and the chip's bumps connect to the 2 um ``VDD`` and ``VSS``
+straps on M9, which alternate every 3 um.
+
+The Liberty views are written from the functional mode with the clocks
+propagated through the built tree, so each arc includes the block's clock
+insertion. The driving cells of the inputs are left out, and the 5% derates and
+the 10% SRAM derate are included. No arcs are given for ``scan_en`` and
+``scan_mode``, which that mode holds at 0, for ``scan_in``, which it sets false,
+or for bit 0 of ``axi_bresp`` and ``axi_rresp``, which is tied low. The
+``scan_out`` ports do carry clock-to-output arcs, because the model cannot keep
+an exception that ends at a port. Test modes must be timed flat, with the
+netlist, the SPEF and the mode's SDC.
+
+The kit's extraction rules hold a single model at nominal RC, so the three SPEF
+files hold the same extraction, and the corners differ in their Liberty alone.
+Nets with a single pin (17 unused carry outputs of adder cells) have no wire
+and no entry.
+
+Each SDC was flattened on the routed block, so it needs no other file. The port
+delays count from the clock pin of one register of each clock, the register
+whose arrival lies nearest the mean of its clock's registers at all three
+corners. That pin changes with every layout, so the SDC files belong to the
+layout that they came with.
 
 Simulations of the netlist must use the project's plain-overwrite models of the
 SRAMs. The kit's behavioural models OR a write into the old word and make BIST
