@@ -13,34 +13,69 @@ proc salu_centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Scan flops by clock, with their places
+# Scan flops by clock, with their places and the clock gate (or port) that drives their clock
+# pin. The tree is not built yet, so that driver is the root of the flop's subtree.
+proc salu_clock_driver {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} { return [[$term getInst] getName] }
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
 set flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   set clock [salu_clock_root [$inst findITerm CLK]]
   if {$clock ni $scan_clocks} { error "salu scan: [$inst getName] is clocked by '$clock'" }
-  dict lappend flops $clock [list {*}[salu_centre $inst] $inst]
+  dict lappend flops $clock [list {*}[salu_centre $inst] $inst [salu_clock_driver $inst]]
 }
 
-# Serpentine order over strips of equal width, west to east, south to north in even strips and
-# back in odd ones, first the flops of clk and then those of aclk. The order is cut into
-# chains of equal length, so only one chain passes from clk to aclk.
+# Places are ranked on a serpentine over strips of equal width, west to east, south to north in
+# even strips and back in odd ones. Flops behind one clock gate are stitched in a row, in that
+# rank, because each gate's branch of the tree arrives at its own time and a shift path between
+# branches needs hold buffers. Gates follow each other in the rank of their flops' centre, first
+# those of clk and then those of aclk. The order is cut into chains of equal length, so only one
+# chain passes from clk to aclk.
 set die [$block getDieArea]
 set strip_width [expr {([$die xMax] - [$die xMin]) / double($chain_count)}]
+
+# Hooks run inside a procedure, so the strip geometry goes to the global namespace for salu_rank.
+set ::salu_strips [list [$die xMin] [$die yMin] [expr {[$die yMax] - [$die yMin]}] $strip_width $chain_count]
+
+proc salu_rank {x y} {
+  lassign $::salu_strips x_min y_min height strip_width count
+  set strip [expr {min($count - 1, int(($x - $x_min) / $strip_width))}]
+  set along [expr {$y - $y_min}]
+  if {$strip % 2} { set along [expr {$height - $along}] }
+  return [expr {$strip * double($height) + $along}]
+}
+
 set order {}
 foreach clock $scan_clocks {
   if {![dict exists $flops $clock]} continue
-  set strips {}
+  set groups {}
   foreach flop [dict get $flops $clock] {
-    set strip [expr {min($chain_count - 1, int(([lindex $flop 0] - [$die xMin]) / $strip_width))}]
-    dict lappend strips $strip $flop
+    lassign $flop x y inst driver
+    dict lappend groups $driver [list [salu_rank $x $y] $inst $x $y]
   }
-  foreach strip [lsort -integer [dict keys $strips]] {
-    set direction [expr {$strip % 2 ? "-decreasing" : "-increasing"}]
-    foreach flop [lsort -integer $direction -index 1 [dict get $strips $strip]] {
-      lappend order [list $clock [lindex $flop 2]]
+  set ranked {}
+  dict for {driver members} $groups {
+    set x 0.0
+    set y 0.0
+    foreach member $members {
+      set x [expr {$x + [lindex $member 2]}]
+      set y [expr {$y + [lindex $member 3]}]
+    }
+    set count [llength $members]
+    lappend ranked [list [salu_rank [expr {$x / $count}] [expr {$y / $count}]] $members]
+  }
+  foreach group [lsort -real -index 0 $ranked] {
+    foreach member [lsort -real -index 0 [lindex $group 1]] {
+      lappend order [list $clock [lindex $member 1]]
     }
   }
+  puts "salu scan: [dict size $groups] clock subtrees of $clock"
 }
 
 # A chain must not end on the first stage of a synchronizer, whose data come from a flop of
