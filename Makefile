@@ -36,7 +36,7 @@ $(CELL_MODELS): scripts/cell_models $(SIM_MODELS)
 	@mkdir -p $(@D)
 	scripts/cell_models $(FLOW_HOME)/platforms/asap7/verilog/stdcell $@ $(SIM_MODELS)
 
-.PHONY: synth floorplan place cts grt route final picture check ir clocks cells scan ports signoff FORCE
+.PHONY: synth floorplan place cts grt route final picture check ir clocks cells scan ports fault-coverage signoff FORCE
 synth: $(NETLIST)
 floorplan: $(RESULTS)/2_floorplan.def
 place: $(RESULTS)/3_place.def
@@ -124,12 +124,23 @@ scan: $(RESULTS)/6_final.gds
 ports: $(RESULTS)/6_final.gds
 	scripts/check_port_buffers $(RESULTS)/6_final.def
 
+# Stuck-at fault coverage of the scan test in its capture cycle, at the slow corner's cell
+# functions. The proof of leftover faults imports python-sat.
+FAULT_LIBERTY := $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT SLVT, \
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
+FAULT_MACROS := $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram_256x128.lib fakeram7_256x32.lib)
+fault-coverage: $(RESULTS)/6_final.gds $(BUILD)/scan_chains.txt
+	scripts/fault_coverage --netlist $(RESULTS)/6_final.v --chains $(BUILD)/scan_chains.txt \
+		$(addprefix --liberty ,$(FAULT_LIBERTY)) $(addprefix --macro-liberty ,$(FAULT_MACROS)) \
+		--sdc constraints/capture.sdc --rtl rtl --work $(BUILD)/faultsim --threads 4
+
 # The whole sign-off from a clean checkout: the layout, the sign-off command, and the own checks
 # of what the command does not measure. Every part runs even when an earlier one fails.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_THREADS ?= 4
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := check equiv clocks cells scan ports scan-flush xcheck bist-netlist idle-power views
+OWN_CHECKS := check equiv clocks cells scan ports scan-flush xcheck bist-netlist idle-power views \
+	fault-coverage
 signoff: $(RESULTS)/6_final.gds $(BUILD)/layout.png
 	@status=0; \
 	signoff run signoff/salu.toml -j $(SIGNOFF_THREADS) --out build/signoff/salu $(SIGNOFF_FLAGS) || status=1; \
