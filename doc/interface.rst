@@ -284,7 +284,7 @@ A BIST run from the TAP goes like this:
    bit is set on Update-DR.
 2. Load instruction 0x9 (``BIST_STATUS``) and capture and shift its 22 bits until
    bit 0 (done) reads 1. Bit 1 then tells whether any SRAM failed, and bits 21:2
-   which ones.
+   which ones, in the order that the specification gives (Test access port).
 3. To run again, shift a 0 into ``BIST_CTRL`` and then a 1, because BIST starts
    on a rising edge of the start bit.
 

@@ -277,7 +277,9 @@ One March C- controller at the core clock tests all 20 SRAMs in parallel, with
 all-zero and all-one words:
 up(w0), up(r0 w1), up(r1 w0), down(r0 w1), down(r1 w0), up(r0). A run takes 2,560
 SRAM cycles. Each SRAM's collar compares its read data with the expected word in
-the cycle after the read and keeps a sticky fail bit.
+the cycle after the read and keeps a sticky fail bit. Because every bit of a
+word holds the same value, March C- finds stuck-at, transition and address faults
+and coupling between words, but not coupling between bits of one word.
 
 BIST starts on a rising edge of the start bit, after it has crossed into the core
 clock domain through a two-stage synchronizer. From the start request
