@@ -154,8 +154,10 @@ Second review
      - serious
      - In scan mode the SRAMs are not accessed, and each collar captures its
        inputs and returns them as read data (specification, Scan).
-     - ``+test=scan`` in RTL. Fault coverage is not measured, because there is
-       no ATPG here, and stays open.
+     - ``+test=scan`` in RTL, and ``make fault-coverage`` on the final
+       netlist. Only partly closed: the collar captures the functional inputs
+       before the BIST muxes and the lane merge, so those gates, and the BIST
+       compare on the macro's read data, are blocked in scan (run 8).
    * - R15
      - A lane result from before a core reset arrives after it and is written
        to a new instruction's destination.
