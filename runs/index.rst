@@ -14,6 +14,9 @@ Run   Stage reached              Cells     WNS ps   TNS ns    Hold    Overflow D
 3     placement                  83,204    +10.9    0         119 v   -        -     37,627
 4     GDS, whole sign-off        83,204    +18.0    0         -6.5    425      0     44,116 cells
 5     GDS, partial sign-off      83,204    +32.5    0         +4.9    540      0     44,234 cells
+6     GDS, partial sign-off      83,204    +22.2    0         +6.8    1,383    0     44,056 cells
+7     GDS, partial sign-off      83,204    +11.2    0         +6.3    1,116    0     44,118 cells
+8     GDS, whole sign-off        83,204    +11.5    0         +8.9    705      0     42,562 cells
 ===== ========================== ========= ======== ========= ======= ======== ===== ============
 
 Hold counts marked v are violating endpoints with ideal clocks before any hold
@@ -28,3 +31,7 @@ Records:
 - `Run 3 <r03_sram_inputs_registered.rst>`_: every SRAM input registered beside its macro
 - `Run 4 <r04_first_gds.rst>`_: clock tree, routing, GDS and the first whole sign-off run
 - `Run 5 <r05_port_buffers.rst>`_: port buffers kept through placement; slack and electrical pass
+- `Run 6 <r06_bump_grid.rst>`_: IR drop fed from alternating bumps; M8 and M9 filled with the mesh
+- `Run 7 <r07_gate_test_enable.rst>`_: inferred clock gates open with ``scan_en``, so the chains shift
+- `Run 8 <r08_stitch_by_subtree.rst>`_: chains stitched by clock subtree; the first whole sign-off
+  run of the current layout
