@@ -36,7 +36,7 @@ $(CELL_MODELS): scripts/cell_models $(SIM_MODELS)
 	@mkdir -p $(@D)
 	scripts/cell_models $(FLOW_HOME)/platforms/asap7/verilog/stdcell $@ $(SIM_MODELS)
 
-.PHONY: synth floorplan place cts grt route final picture check ir clocks cells scan ports fault-coverage signoff FORCE
+.PHONY: synth floorplan place cts grt route final picture check ir clocks cells scan ports fault-coverage checks-cases signoff FORCE
 synth: $(NETLIST)
 floorplan: $(RESULTS)/2_floorplan.def
 place: $(RESULTS)/3_place.def
@@ -123,6 +123,29 @@ scan: $(RESULTS)/6_final.gds
 
 ports: $(RESULTS)/6_final.gds
 	scripts/check_port_buffers $(RESULTS)/6_final.def
+
+# The own layout checks on damaged copies of the layout, each of which must fail
+DAMAGED := $(BUILD)/damaged
+checks-cases: $(RESULTS)/6_final.gds
+	@mkdir -p $(DAMAGED)
+	@failed=0; \
+	for kind in floorplan slvt ports gates; do \
+		source=$(RESULTS)/6_final.def; [ $$kind = floorplan ] && source=$(RESULTS)/3_place.def; \
+		tests/cases/damage_layout $$kind $$source $(DAMAGED)/$$kind.def || { failed=$$((failed + 1)); continue; }; \
+		case $$kind in \
+			floorplan) command="scripts/check_floorplan $(RESULTS)/2_floorplan.def $(DAMAGED)/$$kind.def flow/config.mk" ;; \
+			slvt) command="scripts/check_cell_mix $(DAMAGED)/$$kind.def" ;; \
+			ports) command="scripts/check_port_buffers $(DAMAGED)/$$kind.def" ;; \
+			gates) command="scripts/check_scan $(DAMAGED)/$$kind.def $(DAMAGED)/chains.txt" ;; \
+		esac; \
+		if $$command > $(DAMAGED)/$$kind.log 2>&1; then \
+			echo "$$kind: passed, but must fail"; failed=$$((failed + 1)); \
+		else \
+			echo "$$kind: $$(grep FAIL $(DAMAGED)/$$kind.log | head -1)"; \
+		fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "checks_cases PASS: every damaged layout fails its check"; \
+	else echo "checks_cases FAIL: $$failed damaged layouts were not caught"; exit 1; fi
 
 # Stuck-at fault coverage of the scan test in its capture cycle, at the slow corner's cell
 # functions. The proof of leftover faults imports python-sat.
