@@ -76,6 +76,16 @@ mutants killed, all and control               93.3%, 90.0%
 wire length                                   1.31 m
 ============================================= =====================================
 
+Four mutants survive the bench: 3, 97 and 108 leave an SRAM pair's clock gate
+always open, and 0 takes the reset off the BIST registers of uniform bank 0's
+collar. An always-open gate gives extra clock edges only in cycles where no
+register behind it changes, so only clock power moves. Mutant 0 can change at
+most one row of uniform bank 0, and only when a core reset cuts into a running
+BIST, and the register file's contents are undefined after a core reset. A
+scratch build that ran the original RTL beside copies with these changes through
+all twelve bench runs found no output that differed. The check's own proofs of
+equivalence for these four ran out of time, so they stay counted as survivors.
+
 Sign-off judged the IR drop at one alignment of the bumps, the one that the
 estimate found worst. Its figure is 0.25 points above the estimate's, and the
 other alignments were not run through sign-off, so the margin to the limit

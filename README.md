@@ -20,9 +20,9 @@ pass. The project's own checks of what the command does not measure pass on the
 same layout, each run on its own rather than in one `make signoff`. Two items
 stay open in [signoff/pending](signoff/pending): the issue rate with masks that
 split a lane group is 0.5 against 1.0, and scan does not reach the gates between
-the SRAM collars' capture point and the macros. Four mutants survive (see the
-run 8 record). The figures below come from run 8 unless a row says otherwise;
-[runs/](runs/index.rst) has every run.
+the SRAM collars' capture point and the macros. Four mutants survive, none of
+which changes an output (run 8 record). The figures below come from run 8 unless
+a row says otherwise; [runs/](runs/index.rst) has every run.
 
 ## Targets and results
 
