@@ -144,6 +144,23 @@ checks-cases: $(RESULTS)/6_final.gds
 			echo "$$kind: $$(grep FAIL $(DAMAGED)/$$kind.log | head -1)"; \
 		fi; \
 	done; \
+	sed 's/^export SALU_UTILIZATION = .*/export SALU_UTILIZATION = 0.65/' flow/config.mk > $(DAMAGED)/config.mk; \
+	if scripts/check_floorplan $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def $(DAMAGED)/config.mk \
+			> $(DAMAGED)/utilization.log 2>&1; then \
+		echo "utilization: passed, but must fail"; failed=$$((failed + 1)); \
+	else \
+		echo "utilization: $$(grep FAIL $(DAMAGED)/utilization.log | head -1)"; \
+	fi; \
+	$(ORFS) run RUN_SCRIPT=tests/cases/clock_damage.tcl DAMAGE_DB_IN=$(RESULTS)/6_final.odb \
+		DAMAGE_DB_OUT=$(abspath $(DAMAGED))/clock.odb > $(DAMAGED)/clock_damage.log 2>&1; \
+	if $(ORFS) run RUN_SCRIPT=scripts/clock_report.tcl CLOCK_REPORT_DB=$(abspath $(DAMAGED))/clock.odb \
+			CLOCK_REPORT_SDC=constraints/func.sdc > $(DAMAGED)/clocks.log 2>&1; then \
+		echo "clocks: passed, but must fail"; failed=$$((failed + 1)); \
+	else \
+		echo "clocks: $$(grep -E '^sched .* FAIL$$' $(DAMAGED)/clocks.log | head -1)"; \
+		grep -q '^clock_damage: 8 buffers' $(DAMAGED)/clock_damage.log \
+			&& grep -qE '^sched .* FAIL$$' $(DAMAGED)/clocks.log || failed=$$((failed + 1)); \
+	fi; \
 	if [ $$failed -eq 0 ]; then echo "checks_cases PASS: every damaged layout fails its check"; \
 	else echo "checks_cases FAIL: $$failed damaged layouts were not caught"; exit 1; fi
 

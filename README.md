@@ -86,9 +86,9 @@ and roles are listed in [tools/README.rst](tools/README.rst).
 
 Each own check has a target that runs it on a bad input from `tests/cases/` and
 must fail (`scan-flush-bad`, `xcheck-bad`, `bist-netlist-bad`,
-`idle-power-cases`, `views-cases`, `checks-cases` for the floorplan, cell-mix,
-port-buffer and scan checks, and `scripts/fault_coverage_test`). The clock
-report has no such case yet.
+`idle-power-cases`, `views-cases`, `checks-cases` for the floorplan,
+utilization, cell-mix, port-buffer, scan and clock checks, and
+`scripts/fault_coverage_test`).
 
 Build results go to `build/`, which may be a link to a cache folder. A stage is
 redone when the content of its inputs changes.
