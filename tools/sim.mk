@@ -7,7 +7,8 @@ BENCH_FILES := model/salu_model_pkg.sv tb/salu_tb_pkg.sv tb/salu_tb_sched.sv tb/
 	tb/salu_tb_axi.sv tb/salu_tb_tap.sv tb/salu_tb_check.sv tb/salu_tb_tests.sv tb/salu_tb.sv
 BENCH_DESIGN := $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard sim/*.v))
 BENCH_PERIOD_NS := 0.7407
-BENCH_RUNS := test=workload test=masks test=conflicts test=uniform test=backpressure test=resets \
+BENCH_RUNS := test=workload test=masks test=conflicts test=uniform test=backpressure \
+	test=resets,verilator+rand+reset+2,verilator+seed+5 \
 	test=bist test=tap test=axi test=scan,verilator+rand+reset+2,verilator+seed+6 \
 	test=random,seed=1 test=random,seed=2
 BENCH_EXE := $(BENCH_BUILD)/verilator/$(BENCH_TOP)
