@@ -79,7 +79,7 @@
       "+test=conflicts",
       "+test=uniform",
       "+test=backpressure",
-      "+test=resets",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+5",
       "+test=bist",
       "+test=tap",
       "+test=axi",

@@ -67,7 +67,13 @@ Review of the plan
      - ``+test=scan``, which starts from a random state (Verilator's
        random initial values), resets the core and checks through the
        ``CONFLICTS`` counter that the flags of never-written registers are
-       clear; ``+test=resets`` checks the first instruction after each reset
+       clear; ``+test=resets`` checks the first instruction after each reset,
+       and also starts from a random state and writes first into 6 of the 20
+       SRAM collars (bank 0 of each group, uniform banks 0 and 2), which
+       catches a reset that leaves the SRAM pair gates shut. Which collars start
+       in a BIST state depends on the simulator's random seed (seed 5 catches
+       it, 17 of 60 seeds do), so a change of simulator version can blunt this
+       run without warning.
    * - R5
      - After a BIST the start bit stays set. A core reset cleared the record of
        the finished run, BIST started again two edges after release with the

@@ -829,6 +829,43 @@ package salu_tb_tests_pkg;
       axi_expect(ADDR_CTRL, 32'h1, "CTRL after aresetn");
     endtask
 
+    // First access to the SRAM pairs after the power-up reset
+    // The resets run starts from random flop values. A collar that kept its random BIST state through the
+    // reset would take its pair's first access as a BIST access, so we make that access a write and read
+    // it back. Every instruction reads a source before it commits, so the pair of banks 2 and 3 is read
+    // first and the checked writes go to bank 0 of every lane group and to uniform banks 0 and 2.
+    // Only some start states leave a collar set when the reset does not open its gate, 17 of the random
+    // start seeds 1 to 60. The run uses seed 5, which is one of them.
+    static task first_writes_after_reset();
+      bit [5:0] vector_source;
+      bit [5:0] uniform_source;
+      bit [5:0] vector_target;
+      bit [5:0] uniform_target [2];
+
+      vector_source = register_in_bank(0, 2, 4'(0));
+      uniform_source = register_in_bank(0, 2, 4'(1));
+      vector_target = register_in_bank(0, 0, 4'(1));
+      uniform_target[0] = register_in_bank(0, 0, 4'(2));
+      uniform_target[1] = register_in_bank(0, 2, 4'(2));
+
+      // vector writes, sources in bank 2
+      issue(make_instr(OP_FILL_RANDOM, 0, vector_target, vector_source, vector_source, vector_source, 16'hFFFF));
+      issue(make_instr(OP_FILL_UNIFORM, 0, uniform_source, vector_source, vector_source, vector_source,
+                       16'hFFFF));
+      drain();
+
+      // uniform writes
+      make_flagged(0, uniform_target[0], uniform_source);
+      make_flagged(0, uniform_target[1], uniform_source);
+      drain();
+      if (!model.flag[0][uniform_target[0]] || !model.flag[0][uniform_target[1]])
+        fail("bench: the MOVs after reset left no uniform register");
+
+      // read back
+      issue(make_instr(OP_OBSERVE, 0, vector_target, vector_target, uniform_target[0], uniform_target[1], 16'h0));
+      drain();
+    endtask
+
     static task test_resets();
       bit [31:0] data;
       bit        previous;
@@ -838,6 +875,7 @@ package salu_tb_tests_pkg;
       lane_latency_min = 1;
       lane_latency_max = 32;
       lane_ready_percent = 80;
+      first_writes_after_reset();
       fill(0, 1, 40);
 
       // Core reset alone in traffic; the lanes go on returning results, which must be dropped
