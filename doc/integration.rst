@@ -108,8 +108,9 @@ IR limit of 3% at 1.25 times peak load covers the drop from the bumps down to th
 cells. Drop above the bumps (package and bump resistance) belongs to the chip's
 budget. The mesh has 2 um straps every 3 um on both M8 (horizontal) and M9
 (vertical), VDD and VSS alternating, and each bump is modelled as a 16 um pad
-that touches the M9 straps of its rail. At the worst alignment the drop is 1.80%
-of 0.7 V at the workload's power, against 2.4%. The SRAM powers used for the
+that touches the M9 straps of its rail. At the worst alignment that the
+estimate found, sign-off reads a drop of 2.05% of 0.7 V at the workload's power,
+against 2.4%. The SRAM powers used for the
 grid are estimates (4 mW for each ``fakeram_256x128`` and 1.5 mW for each
 ``fakeram7_256x32``). A chip whose bump
 array differs from this needs the IR check of the block run again with its bump

@@ -379,10 +379,11 @@ for eight offsets of a VDD bump from the die's lower left corner (x in 0, 25, 50
 and 75 um, y in 0 and 25 um). Together these cover all alignments on a 25 um
 step, because a shift of 50 um in y equals one of 50 um in x with the rails
 swapped. The first mesh, 1.6 um straps every 12.8 um for each rail, read 3.76% at
-the worst offset on the routed layout. The full M8/M9 fill reads 1.84%, with the
-worst case on VSS with the first VDD bump at (50, 25) um. Sign-off's ir check takes
-the same pads at that offset (``scripts/bump_sources`` writes them into
-``signoff/bumps.toml``) and reads 1.80% (run 6).
+the worst offset on the routed layout. The full M8/M9 fill reads 1.80% on run 8,
+with the worst case on VDD with the first VDD bump at (25, 0) um. Sign-off's ir
+check takes the same pads at that offset (``scripts/bump_sources`` writes them
+into ``signoff/bumps.toml``) and reads 2.05% (run 8). Sign-off judges that one
+offset only, so the 0.35 points to the limit must also cover the others.
 
 Checks
 ======
