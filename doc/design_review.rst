@@ -181,7 +181,8 @@ Second review
        drop).
      - the IR estimate after the clock tree at eight alignments (3.76% with
        the first mesh, 1.84% once M8 and M9 were filled), then sign-off's ir
-       check with pads at the worst alignment (1.80%, run 6)
+       check with pads at the worst alignment (1.80% in run 6, 2.05% in
+       run 8)
    * - R17
      - A synchronizer on the release of ``trst_n`` made the TAP ignore the first
        two ``tck`` edges after it.
