@@ -76,6 +76,12 @@ mutants killed, all and control               93.3%, 90.0%
 wire length                                   1.31 m
 ============================================= =====================================
 
+``make signoff`` then ran once on commit 1a09d19, on the same layout with the
+bench's resets run starting from a random state: the sign-off command ended in
+SIGNOFF PASS with 29 checks (``record``, 22 of 22 figures within 2% of
+``runs/signoff.csv``, among them), and every own check passed after it, ending
+with ``exit 0``.
+
 Four mutants survive the bench: 3, 97 and 108 leave an SRAM pair's clock gate
 always open, and 0 takes the reset off the BIST registers of uniform bank 0's
 collar. An always-open gate gives extra clock edges only in cycles where no

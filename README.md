@@ -11,18 +11,17 @@ memory BIST on all 20 SRAMs and an IEEE 1149.1 TAP.
 
 ![Layout of salu](doc/layout.png)
 
-**Status: SIGNOFF PASS on the current layout, with two own items open.** The
-whole run of the sign-off command on run 8 (layout and configuration of commit
-b567dab) ended in SIGNOFF PASS with 28 checks passed: every mode closes at the
+**Status: SIGNOFF PASS on the current layout, with two own items open.** One
+`make signoff` run on commit 1a09d19 (run 8's layout) ended in SIGNOFF PASS
+with 29 checks passed, the recorded figures among them, and every own check of
+what the command does not measure passed after it. Every mode closes at the
 slow, typical and fast corners, the GDS is DRC- and LVS-clean, the final netlist
 is proved equal to the RTL, and the bench, coverage, mutant, power and IR checks
-pass. The project's own checks of what the command does not measure pass on the
-same layout, each run on its own rather than in one `make signoff`. Two items
-stay open in [signoff/pending](signoff/pending): the issue rate with masks that
-split a lane group is 0.5 against 1.0, and scan does not reach the gates between
-the SRAM collars' capture point and the macros. Four mutants survive, none of
-which changes an output (run 8 record). The figures below come from run 8 unless
-a row says otherwise; [runs/](runs/index.rst) has every run.
+pass. Two items stay open in [signoff/pending](signoff/pending): the issue rate
+with masks that split a lane group is 0.5 against 1.0, and scan does not reach
+the gates between the SRAM collars' capture point and the macros. Four mutants
+survive, none of which changes an output (run 8 record). The figures below come
+from run 8 unless a row says otherwise; [runs/](runs/index.rst) has every run.
 
 ## Targets and results
 
