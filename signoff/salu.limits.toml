@@ -76,3 +76,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_issue_rate"
 min = 1.0
+
+# Outline fixed at RTL freeze: 3:1 at 58% utilization of the frozen netlist's cells and SRAMs
+[[goal]]
+figure = "die_area_um2"
+max = 71806.0
