@@ -321,13 +321,27 @@ Scan
 
 With ``scan_mode`` high every synchronized reset follows its reset port directly,
 the clock gates pass the clock while ``scan_en`` is high, and no SRAM is
-accessed. Instead, each SRAM collar captures its inputs on every clock edge and
-returns them as read data, so that scan observes the logic that drives the SRAM
-and controls the logic that its read data feeds:
+accessed. Instead, each SRAM collar has a bypass register ``q`` that stands in
+for the macro. It captures what the macro's pins would see and returns it as
+read data, so that scan observes the BIST multiplexers, the read-merge-write
+path and the logic that drives them, and controls the logic that the read data
+feeds, the BIST compare among it:
 
-* capture: ``q <= wdata ^ {zeros, ce, we, addr}`` on every edge while
-  ``scan_mode`` is high;
-* read data while ``scan_mode`` is high: ``q``.
+* capture, on every edge while ``scan_mode`` is high:
+  ``q <= w ^ {zeros, ce, we, addr}``, where ``ce``, ``we`` and ``addr`` are
+  the macro's enable, write enable and address after the BIST multiplexers, and
+  ``w`` is the write word after the merge;
+* read data while ``scan_mode`` is high: ``q``;
+* merge while ``scan_mode`` is high: a lane that a read-merge-write keeps takes
+  its old value from ``q`` instead of the macro's read data.
+
+The write word ``w`` holds, for each lane, the new data where the write covers
+the lane, the old value (``q`` here) where the merge keeps it, and zero
+otherwise. During a BIST access it is the BIST pattern. As an example, a core
+write to address 0x12 with every lane covered captures
+``q = wdata ^ 0x3_12`` (``ce`` and ``we`` set), and a read of address 0x12
+captures ``q = 0x2_12`` in the low bits and zero above. The enables are cut
+off from the macro only after the point where ``q`` observes them.
 
 Scan flops, chains and lockup latches are added by the flow. The RTL has the scan
 ports, with ``scan_out`` tied low.

@@ -38,9 +38,10 @@ module salu_sram #(
   logic             compared;
   logic [PARTS-1:0] mismatch;
 
-  logic             bist_ce_gated;
-  logic             bist_we_gated;
-  logic             functional;
+  logic             pin_ce;
+  logic             pin_we;
+  logic [LANES-1:0] keep_macro;
+  logic [LANES-1:0] keep_bypass;
   logic             ram_ce;
   logic             ram_we;
   logic [7:0]       ram_addr;
@@ -77,22 +78,27 @@ module salu_sram #(
   // We select on local_ce rather than on a registered copy of bist_active.
   // The collar's clock gate closes as soon as bist_active falls, so that copy
   // would stay high after a run and swallow the next functional access.
-  // Each functional input reaches the macro through a single AND-OR gate.
-  assign functional    = ~local_ce & ~scan_mode;
-  assign bist_ce_gated = local_ce & ~scan_mode;
-  assign bist_we_gated = local_ce & local_we & ~scan_mode;
+  // The enables are gated by scan_mode only after the point where the scan
+  // bypass observes them, so the muxes stay testable in scan.
+  assign pin_ce = local_ce | ce;
+  assign pin_we = local_ce ? local_we : we;
 
-  assign ram_ce   = bist_ce_gated | (functional & ce);
-  assign ram_we   = bist_we_gated | (functional & we);
+  assign ram_ce   = pin_ce & ~scan_mode;
+  assign ram_we   = pin_we & ~scan_mode;
   assign ram_addr = ({8{local_ce}} & local_addr) | ({8{~local_ce}} & addr);
 
-  // Write word. A lane takes wdata, or the macro's own read data for the lanes
-  // that a read-merge-write keeps, so the merge costs no register stage. The
-  // lane selects come from flops that are low during a BIST access.
+  // Write word. A lane takes wdata, or the old word for the lanes that a
+  // read-merge-write keeps, so the merge costs no register stage. The old word
+  // is the macro's read data, or the scan bypass in scan mode. The lane selects
+  // come from flops that are low during a BIST access.
+  assign keep_macro  = old_lanes & {LANES{~scan_mode}};
+  assign keep_bypass = old_lanes & {LANES{scan_mode}};
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     assign ram_wdata[32*lane +: 32] = {32{local_one[lane]}}
                                     | ({32{new_lanes[lane]}} & wdata[32*lane +: 32])
-                                    | ({32{old_lanes[lane]}} & ram_rdata[32*lane +: 32]);
+                                    | ({32{keep_macro[lane]}} & ram_rdata[32*lane +: 32])
+                                    | ({32{keep_bypass[lane]}} & bypass[32*lane +: 32]);
   end
 
   // macro
@@ -138,7 +144,7 @@ module salu_sram #(
 
   always_ff @(posedge clk) begin
     for (int part = 0; part < PARTS; part++) begin
-      mismatch[part] <= ram_rdata[8*part +: 8] != {8{local_expect}};
+      mismatch[part] <= rdata[8*part +: 8] != {8{local_expect}};
     end
   end
 
@@ -150,10 +156,11 @@ module salu_sram #(
   end
 
   // Scan bypass. The macro is idle in scan mode, so this register stands in
-  // for it. It observes the macro's inputs and drives its read data.
+  // for it. It observes the macro's pins, after the BIST muxes and the merge,
+  // and drives the read data, which also feeds the merge and the compare.
   always_ff @(posedge clk) begin
     if (scan_mode)
-      bypass <= wdata ^ {{(WIDTH - 10){1'b0}}, ce, we, addr};
+      bypass <= ram_wdata ^ {{(WIDTH - 10){1'b0}}, pin_ce, pin_we, ram_addr};
   end
 
   assign rdata = scan_mode ? bypass : ram_rdata;
