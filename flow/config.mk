@@ -19,9 +19,12 @@ export ADDITIONAL_LIBS = $(SRAM_LIBS)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
 
-# Floorplan: outline from the netlist, pins, then the scan swap
+# Floorplan: the outline frozen with the RTL (58% utilization of its cells and SRAMs), pins,
+# then the scan swap
 export SALU_UTILIZATION = 0.58
 export SALU_CORE_MARGIN = 2.16
+export DIE_AREA = 0 0 464.130 154.710
+export CORE_AREA = 2.160 2.160 461.970 152.550
 export PRE_FLOORPLAN_TCL = flow/floorplan.tcl
 export FOOTPRINT_TCL = flow/pins.tcl
 export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
@@ -58,6 +61,12 @@ export HOLD_SLACK_MARGIN = 10
 # Global routing; detailed routing follows only with setup within 20 ps of met
 export POST_GLOBAL_ROUTE_TCL = flow/route_check.tcl
 export SALU_GRT_SETUP_LIMIT = -20
+
+# Post-route ECO: repair on extracted parasitics at both corners, margins in ps. The hold margin
+# lies just under 0, so that only ends that miss get buffers, not those that meet narrowly.
+export SALU_ECO_THREADS = 4
+export SALU_ECO_SETUP_MARGIN = 0
+export SALU_ECO_HOLD_MARGIN = -0.01
 
 # Final report
 export PRE_FINAL_REPORT_TCL = flow/final_report.tcl
