@@ -335,12 +335,13 @@ feeds, the BIST compare among it:
 * merge while ``scan_mode`` is high: a lane that a read-merge-write keeps takes
   its old value from ``q`` instead of the macro's read data.
 
-The write word ``w`` holds, for each lane, the new data where the write covers
-the lane, the old value (``q`` here) where the merge keeps it, and zero
-otherwise. During a BIST access it is the BIST pattern. As an example, a core
-write to address 0x12 with every lane covered captures
-``q = wdata ^ 0x3_12`` (``ce`` and ``we`` set), and a read of address 0x12
-captures ``q = 0x2_12`` in the low bits and zero above. The enables are cut
+The write word ``w`` holds, for each lane, the new data where the lane's write
+select is set, the old value (``q`` here) where the merge keeps it, and zero
+otherwise. During a BIST access it is the BIST pattern. The collar takes the
+BIST controller's signals through a register, so a BIST access reaches the
+macro pins, and ``q``, one cycle after the controller issues it. As an example,
+a core write of ``D`` to address 0x12 with every lane covered captures
+``q = D ^ 0x3_12`` (``ce`` and ``we`` set). The enables are cut
 off from the macro only after the point where ``q`` observes them.
 
 Scan flops, chains and lockup latches are added by the flow. The RTL has the scan

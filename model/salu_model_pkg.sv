@@ -141,6 +141,7 @@ package salu_model_pkg;
     bit [31:0] retired;
     bit [1:0]  error;
     bit        bist_done;
+    bit        bist_failed;
 
     // With scan_mode high no SRAM is accessed, so commits change flags but not contents
     bit        scan_bypass;
@@ -165,6 +166,7 @@ package salu_model_pkg;
       retired = 0;
       error = 0;
       bist_done = 0;
+      bist_failed = 0;
     endfunction
 
     function void axi_reset();
@@ -180,6 +182,19 @@ package salu_model_pkg;
         flag[index / REGS][index % REGS] = 0;
       end
       bist_done = 1;
+      bist_failed = 0;
+    endfunction
+
+    // A BIST run in scan mode accesses no SRAM and compares against the scan bypass, so every SRAM fails.
+    // The flags are still cleared, which leaves a flagged register with its stale vector row.
+    function void bist_in_scan();
+      for (int index = 0; index < WARPS * REGS; index++)
+        if (flag[index / REGS][index % REGS]) begin
+          flag[index / REGS][index % REGS] = 0;
+          known[index / REGS][index % REGS] = 0;
+        end
+      bist_done = 1;
+      bist_failed = 1;
     endfunction
 
     // Uniformity of one source under a mask: returns {uniform, certain}

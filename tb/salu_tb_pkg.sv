@@ -33,6 +33,7 @@ package salu_tb_pkg;
     CHECK_TAP,
     CHECK_PORT,
     CHECK_FIGURE,
+    CHECK_PROBE,
     CHECK_KINDS
   } check_kind_t;
 
@@ -49,6 +50,7 @@ package salu_tb_pkg;
       CHECK_TAP:     return "tap";
       CHECK_PORT:    return "ports";
       CHECK_FIGURE:  return "figures";
+      CHECK_PROBE:   return "probes";
       default:       return "other";
     endcase
   endfunction
@@ -63,6 +65,59 @@ package salu_tb_pkg;
     checks[kind]++;
     if (!condition)
       fail(message);
+  endfunction
+
+  // White-box probes, bound into the clock gate cells and the SRAM collars. A netlist without those
+  // instances binds none, and its runs then go without these checks.
+  localparam int SRAM_PAIRS = 10;
+  localparam int COLLARS = 20;
+
+  int     sram_gate_probes = 0;
+  longint sram_clock_edges [SRAM_PAIRS] = '{default: 0};
+  longint sram_idle_cycles = 0;
+  longint sram_scan_cycles = 0;
+  int     collar_probes = 0;
+  longint scan_captures = 0;
+  longint scan_merges = 0;
+  longint scan_writes = 0;
+  longint scan_bist_accesses = 0;
+
+  function automatic int find_text(string text, string key);
+    for (int at = 0; at + key.len() <= text.len(); at++)
+      if (text.substr(at, at + key.len() - 1) == key)
+        return at;
+    return -1;
+  endfunction
+
+  // First digit after a key, so that g_group[2] and escaped netlist names both give 2
+  function automatic int index_after(string text, string key);
+    int at;
+    at = find_text(text, key);
+    if (at < 0)
+      return -1;
+    for (int position = at + key.len(); position < text.len(); position++)
+      if (text[position] >= "0" && text[position] <= "9")
+        return text[position] - "0";
+    return -1;
+  endfunction
+
+  // Pairs 0 to 7 are those of lane groups 0 to 3, pairs 8 and 9 those of the uniform bank
+  function automatic int sram_pair_of(string path);
+    int pair;
+    int group;
+    pair = index_after(path, "g_pair");
+    if (find_text(path, "u_gate_sram") < 0 || pair < 0)
+      return -1;
+    if (find_text(path, "u_uniform_bank") >= 0)
+      return 8 + pair;
+    group = index_after(path, "g_group");
+    return (group < 0) ? -1 : 2 * group + pair;
+  endfunction
+
+  function automatic string sram_pair_name(int pair);
+    if (pair >= 8)
+      return $sformatf("uniform bank pair %0d", pair - 8);
+    return $sformatf("group %0d pair %0d", pair / 2, pair % 2);
   endfunction
 
   // xorshift64*, seeded from +seed and the test name
@@ -137,6 +192,39 @@ package salu_tb_pkg;
       uniform_accept_cycles.push_back(cycle);
   endfunction
 
+  // Scan mode source pairs
+  // In scan mode a read returns the collar's q, the write word XOR {ce, we, row}. Every collar of a lane
+  // group takes the same write word, and so does every uniform SRAM, and it holds while nothing commits.
+  // Two sources of one kind read with nothing else in flight therefore differ only in the row bits,
+  // which sit in the first lane of each group, or in every lane of an expanded scalar.
+  bit scan_pairs = 0;
+
+  function automatic void check_scan_pairs(op_t op, logic [511:0] source_bus [3]);
+    bit [3:0]  warp;
+    bit        flagged [3];
+    bit [31:0] expected;
+    logic [31:0] seen;
+    warp = op.instr.warp;
+    for (int source = 0; source < 3; source++)
+      flagged[source] = model.flag[warp][op.instr.src[source]];
+    for (int other = 1; other < 3; other++) begin
+      if (flagged[other] != flagged[0])
+        continue;
+      for (int lane = 0; lane < LANES; lane++) begin
+        expected = 0;
+        if (flagged[0] || lane % 4 == 0)
+          expected[7:0] = row_of(warp, op.instr.src[0]) ^ row_of(warp, op.instr.src[other]);
+        seen = source_bus[0][32*lane +: 32] ^ source_bus[other][32*lane +: 32];
+        if (seen !== expected) begin
+          fail($sformatf("%s in scan mode: src0 ^ src%0d lane %0d is %08h, expected %08h", instr_text(op.instr), other,
+                         lane, seen, expected));
+          break;
+        end
+      end
+      checks[CHECK_OPERAND]++;
+    end
+  endfunction
+
   // A lane_op handshake; returns the id of the instruction it carries
   function automatic int lane_dispatch_seen(logic [7:0] code, logic [15:0] mask, logic [511:0] source_bus [3]);
     int          id;
@@ -174,6 +262,8 @@ package salu_tb_pkg;
       end
       checks[CHECK_OPERAND]++;
     end
+    if (scan_pairs)
+      check_scan_pairs(op, source_bus);
     return id;
   endfunction
 

@@ -163,7 +163,7 @@ package salu_tb_tests_pkg;
       axi_expect(ADDR_UNIFORM, model.uniform, "UNIFORM");
       axi_expect(ADDR_RETIRED, model.retired, "RETIRED");
       axi_expect(ADDR_ERROR, {30'h0, model.error}, "ERROR");
-      axi_expect(ADDR_STATUS, status_word(1, 0, model.bist_done, 0), "STATUS");
+      axi_expect(ADDR_STATUS, status_word(1, 0, model.bist_done, model.bist_failed), "STATUS");
       axi_expect(ADDR_CTRL, {31'h0, model.uniform_enable}, "CTRL");
     endtask
 
@@ -350,7 +350,7 @@ package salu_tb_tests_pkg;
     endtask
 
     // Poll STATUS until BIST is done; returns 1 when running was seen on the way
-    static task wait_bist(output bit running_seen);
+    static task wait_bist(output bit running_seen, input bit failed = 0);
       bit [31:0] status;
       longint    start;
       running_seen = 0;
@@ -361,7 +361,7 @@ package salu_tb_tests_pkg;
         if (status[1] && !status[2])
           running_seen = 1;
       end
-      check(CHECK_AXI, status[3:1] == 3'b010, $sformatf("STATUS after BIST reads %08h", status));
+      check(CHECK_AXI, status[3:1] == {failed, 2'b10}, $sformatf("STATUS after BIST reads %08h", status));
     endtask
 
     // Rate of accepted instructions over a window that opens after a number of acceptances
@@ -804,6 +804,7 @@ package salu_tb_tests_pkg;
                                               data, offset));
       model.issued = data;
       issued_offset = data;
+      sram_round_trip(2);
     endtask
 
     // AXI reset in the middle of a counter write; the counter keeps either value
@@ -829,40 +830,41 @@ package salu_tb_tests_pkg;
       axi_expect(ADDR_CTRL, 32'h1, "CTRL after aresetn");
     endtask
 
-    // First access to the SRAM pairs after the power-up reset
-    // The resets run starts from random flop values. A collar that kept its random BIST state through the
-    // reset would take its pair's first access as a BIST access, so we make that access a write and read
-    // it back. Every instruction reads a source before it commits, so the pair of banks 2 and 3 is read
-    // first and the checked writes go to bank 0 of every lane group and to uniform banks 0 and 2.
-    // Only some start states leave a collar set when the reset does not open its gate, 17 of the random
-    // start seeds 1 to 60. The run uses seed 5, which is one of them.
-    static task first_writes_after_reset();
-      bit [5:0] vector_source;
-      bit [5:0] uniform_source;
-      bit [5:0] vector_target;
-      bit [5:0] uniform_target [2];
+    // Every SRAM written and read back
+    // After a reset from a random start, a collar whose pair gate stayed shut still holds its BIST input
+    // registers, and takes the pair's first access as a BIST access. Every instruction reads a source
+    // before it commits, so the first one reads bank 2 and writes bank 0, which makes the first access of
+    // banks 0 and 1 a checked write. Banks 2 and 3 are read first, from undefined registers, so a stale
+    // collar there goes unseen. Only commits reach the uniform SRAMs, banks 0 and 2 first.
+    static task sram_round_trip(bit [3:0] warp);
+      bit [5:0] vector [4];
+      bit [5:0] scalar [4];
+      int       order [4] = '{0, 2, 1, 3};
 
-      vector_source = register_in_bank(0, 2, 4'(0));
-      uniform_source = register_in_bank(0, 2, 4'(1));
-      vector_target = register_in_bank(0, 0, 4'(1));
-      uniform_target[0] = register_in_bank(0, 0, 4'(2));
-      uniform_target[1] = register_in_bank(0, 2, 4'(2));
+      for (int bank = 0; bank < 4; bank++) begin
+        vector[bank] = register_in_bank(warp, bank, 4'(13));
+        scalar[bank] = register_in_bank(warp, bank, 4'(14));
+      end
 
-      // vector writes, sources in bank 2
-      issue(make_instr(OP_FILL_RANDOM, 0, vector_target, vector_source, vector_source, vector_source, 16'hFFFF));
-      issue(make_instr(OP_FILL_UNIFORM, 0, uniform_source, vector_source, vector_source, vector_source,
-                       16'hFFFF));
+      // vector banks, every lane group
+      issue(make_instr(OP_FILL_RANDOM, warp, vector[0], vector[2], vector[2], vector[2], 16'hFFFF));
+      issue(make_instr(OP_FILL_UNIFORM, warp, vector[1], vector[0], vector[0], vector[0], 16'hFFFF));
+      issue(make_instr(OP_FILL_RANDOM, warp, vector[2], vector[0], vector[0], vector[0], 16'hFFFF));
+      issue(make_instr(OP_FILL_RANDOM, warp, vector[3], vector[0], vector[0], vector[0], 16'hFFFF));
       drain();
 
-      // uniform writes
-      make_flagged(0, uniform_target[0], uniform_source);
-      make_flagged(0, uniform_target[1], uniform_source);
+      // uniform banks
+      foreach (order[index])
+        make_flagged(warp, scalar[order[index]], vector[1]);
       drain();
-      if (!model.flag[0][uniform_target[0]] || !model.flag[0][uniform_target[1]])
-        fail("bench: the MOVs after reset left no uniform register");
+      foreach (scalar[bank])
+        if (!model.flag[warp][scalar[bank]])
+          fail($sformatf("bench: w%0d r%0d not flagged, so uniform bank %0d went unchecked", warp, scalar[bank], bank));
 
       // read back
-      issue(make_instr(OP_OBSERVE, 0, vector_target, vector_target, uniform_target[0], uniform_target[1], 16'h0));
+      issue(make_instr(OP_OBSERVE, warp, vector[0], vector[0], vector[1], vector[2], 16'h0));
+      issue(make_instr(OP_OBSERVE, warp, vector[0], vector[3], scalar[0], scalar[1], 16'h0));
+      issue(make_instr(OP_OBSERVE, warp, vector[0], scalar[2], scalar[3], scalar[2], 16'h0));
       drain();
     endtask
 
@@ -875,7 +877,7 @@ package salu_tb_tests_pkg;
       lane_latency_min = 1;
       lane_latency_max = 32;
       lane_ready_percent = 80;
-      first_writes_after_reset();
+      sram_round_trip(2);
       fill(0, 1, 40);
 
       // Core reset alone in traffic; the lanes go on returning results, which must be dropped
@@ -900,6 +902,7 @@ package salu_tb_tests_pkg;
       drain();
       check(CHECK_PORT, accept_cycles.size() > 0 && accept_cycles[0] <= release_cycle + 4,
             "instruction offered at a core reset release not taken by the fifth edge");
+      sram_round_trip(2);
       fill(1, 1, 40);
       profile = random_profile();
       profile.warp_first = 0;
@@ -992,6 +995,7 @@ package salu_tb_tests_pkg;
       drain();
       check(CHECK_PORT, accept_cycles.size() > 0 && accept_cycles[0] <= release_cycle + 4,
             "instruction offered at a core reset release not taken by the fifth edge");
+      sram_round_trip(2);
       observe(1, 1);
       check_registers();
 
@@ -1007,6 +1011,7 @@ package salu_tb_tests_pkg;
     endtask
 
     static task test_bist();
+      bit [31:0] data;
       longint    last_update_end;
       bit        previous;
       bit        running_seen;
@@ -1078,6 +1083,21 @@ package salu_tb_tests_pkg;
       settle(8);
       tap_data(22, 64'h0, data_out);
       check(CHECK_TAP, data_out[21:0] == 22'h0, $sformatf("BIST_STATUS %06h after a core reset", data_out[21:0]));
+
+      // Core reset halfway through a BIST run. The run is abandoned without done or fails, and the collars
+      // must take the next accesses as functional ones.
+      bist_start_bit(0, previous);
+      bist_start_bit(1, previous);
+      settle(BIST_CYCLES / 2);
+      axi_read(ADDR_STATUS, data);
+      check(CHECK_AXI, data[2:1] == 2'b01, $sformatf("STATUS %08h halfway through BIST", data));
+      core_reset(40);
+      settle(8);
+      axi_expect(ADDR_STATUS, status_word(1, 0, 0, 0), "STATUS after a core reset during BIST");
+      bist_status(status);
+      check(CHECK_TAP, status == 22'h0, $sformatf("BIST_STATUS %06h after a core reset during BIST", status));
+      sram_round_trip(2);
+      check_registers();
 
       // BIST again, three times, each started by a new rising edge of the start bit while traffic flows.
       // What was taken before the start request retires first, and nothing is taken until BIST is done.
@@ -1365,6 +1385,11 @@ package salu_tb_tests_pkg;
     endtask
 
     static task test_scan();
+      bit [3:0]  warp;
+      bit        previous;
+      bit        running_seen;
+      bit [21:0] status;
+
       lane_latency_min = 1;
       lane_latency_max = 8;
       lane_ready_percent = 90;
@@ -1385,7 +1410,9 @@ package salu_tb_tests_pkg;
           make_flagged(4'(warp), register_in_bank(4'(warp), bank, 4'(15)), 6'(find_register(4'(warp), (bank + 1) % 4, 0, 1)));
       drain();
 
-      // With scan_mode high the collars answer reads with what they captured and write nothing
+      // With scan_mode high the collars answer reads with what they captured and write nothing. The
+      // stream has split masks, so the merge takes old lanes from the bypass.
+      @(negedge clk);
       scan_mode = 1;
       model.scan_bypass = 1;
       settle(4);
@@ -1396,6 +1423,28 @@ package salu_tb_tests_pkg;
       stream(1500);
       wait_stream();
       drain();
+
+      // Source pairs in scan mode, one instruction at a time
+      scan_pairs = 1;
+      for (int index = 0; index < 300; index++) begin
+        warp = 4'(random_range(0, 3));
+        issue(make_instr(OP_OBSERVE, warp, 6'(random32()), 6'(random32()), 6'(random32()), 6'(random32()), 16'h0));
+        while (!bench_idle())
+          @(posedge clk);
+      end
+      scan_pairs = 0;
+      drain();
+
+      // BIST in scan mode. Every compare sees q, whose bits 10 and 9 differ in any BIST access, so all
+      // 20 SRAMs fail. Nothing is written, and the flags are cleared.
+      bist_start_bit(1, previous);
+      wait_bist(running_seen, 1);
+      model.bist_in_scan();
+      bist_status(status);
+      check(CHECK_TAP, status == 22'h3F_FFFF, $sformatf("BIST_STATUS %06h after a BIST in scan mode", status));
+      check_registers();
+
+      @(negedge clk);
       scan_mode = 0;
       model.scan_bypass = 0;
       settle(4);
@@ -1502,9 +1551,21 @@ package salu_tb_tests_pkg;
 
     static task finish_run();
       $display("FIGURE cycles %0d", cycle);
-      $display("checks: lane ops %0d, operands %0d (%0d lanes), retires %0d, axi %0d, tap %0d, ports %0d, figures %0d",
+      $display("checks: lane ops %0d, operands %0d (%0d lanes), retires %0d, axi %0d, tap %0d, ports %0d, figures %0d, probes %0d",
                checks[CHECK_LANE_OP], checks[CHECK_OPERAND], operand_lanes, checks[CHECK_RETIRE], checks[CHECK_AXI],
-               checks[CHECK_TAP], checks[CHECK_PORT], checks[CHECK_FIGURE]);
+               checks[CHECK_TAP], checks[CHECK_PORT], checks[CHECK_FIGURE], checks[CHECK_PROBE]);
+      $display("probes: %0d SRAM pair gates idle for %0d cycles and in scan mode for %0d, %0d collars with %0d scan captures (%0d merges, %0d writes, %0d BIST accesses)",
+               sram_gate_probes, sram_idle_cycles, sram_scan_cycles, collar_probes, scan_captures, scan_merges,
+               scan_writes, scan_bist_accesses);
+      if (sram_gate_probes != 0 && sram_gate_probes != SRAM_PAIRS)
+        fail($sformatf("bench: %0d SRAM pair gates found, expected %0d", sram_gate_probes, SRAM_PAIRS));
+      if (collar_probes != 0 && collar_probes != COLLARS)
+        fail($sformatf("bench: %0d SRAM collars found, expected %0d", collar_probes, COLLARS));
+      if (sram_gate_probes > 0 && sram_idle_cycles < 50)
+        fail($sformatf("bench: SRAM pair gates checked in only %0d idle cycles", sram_idle_cycles));
+      if (collar_probes > 0 && test_name == "scan")
+        if (scan_merges < 100 || scan_writes < 1000 || scan_bist_accesses < 20 * 2000)
+          fail("bench: too few merges, writes or BIST accesses in scan mode");
       case (test_name)
         "workload": begin
           require(CHECK_LANE_OP, 1800);
