@@ -12,11 +12,13 @@ SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 SYNTH_INPUTS = $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
 FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FILES) flow/config.mk tools/flow.mk flow/columns.tcl flow/floorplan.tcl \
 	flow/pins.tcl flow/scan.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
-PLACE_INPUTS = $(RESULTS)/2_floorplan.def $(SDC_FILES) flow/config.mk tools/flow.mk flow/port_buffers.tcl flow/scan.tcl \
+PLACE_INPUTS = $(RESULTS)/2_floorplan.def $(SDC_FILES) flow/config.mk tools/flow.mk flow/place_screens.tcl \
+	flow/port_buffers.tcl flow/scan.tcl flow/screens_off.tcl \
 	flow/scan_stitch.tcl
 CTS_INPUTS = $(RESULTS)/3_place.def $(SDC_FILES) flow/config.mk tools/flow.mk flow/clock_tree.tcl flow/clock_repair.tcl
 GRT_INPUTS = $(RESULTS)/4_cts.def flow/config.mk tools/flow.mk flow/route_check.tcl
 ROUTE_INPUTS = $(RESULTS)/5_1_grt.def flow/config.mk tools/flow.mk
+ECO_INPUTS = $(RESULTS)/5_route_pre_eco.def flow/config.mk tools/flow.mk flow/eco.tcl
 FINAL_INPUTS = $(RESULTS)/5_route.def flow/config.mk tools/flow.mk flow/final_report.tcl flow/final_timing.tcl
 
 # Simulation models of the netlist's cells: the kit's RVT models renamed for LVT and SLVT, beside
@@ -36,13 +38,14 @@ $(CELL_MODELS): scripts/cell_models $(SIM_MODELS)
 	@mkdir -p $(@D)
 	scripts/cell_models $(FLOW_HOME)/platforms/asap7/verilog/stdcell $@ $(SIM_MODELS)
 
-.PHONY: synth floorplan place cts grt route final picture check ir clocks cells scan ports fault-coverage checks-cases signoff FORCE
+.PHONY: synth floorplan place cts grt route eco final picture check ir clocks cells scan ports fault-coverage checks-cases signoff FORCE
 synth: $(NETLIST)
 floorplan: $(RESULTS)/2_floorplan.def
 place: $(RESULTS)/3_place.def
 cts: $(RESULTS)/4_cts.def
 grt: $(RESULTS)/5_1_grt.def
-route: $(RESULTS)/5_route.def
+route: $(RESULTS)/5_route_pre_eco.def
+eco: $(RESULTS)/5_route.def
 final: $(RESULTS)/6_final.gds
 picture: $(BUILD)/layout.png
 ir: $(BUILD)/ir_estimate.log
@@ -58,6 +61,7 @@ $(STAMPS)/place: $(RESULTS)/2_floorplan.def FORCE
 $(STAMPS)/cts: $(RESULTS)/3_place.def FORCE
 $(STAMPS)/grt: $(RESULTS)/4_cts.def FORCE
 $(STAMPS)/route: $(RESULTS)/5_1_grt.def FORCE
+$(STAMPS)/eco: $(RESULTS)/5_route_pre_eco.def FORCE
 $(STAMPS)/final: $(RESULTS)/5_route.def FORCE
 $(STAMPS)/%:
 	@mkdir -p $(@D)
@@ -91,9 +95,19 @@ $(RESULTS)/5_1_grt.def: $(STAMPS)/grt
 	$(PYTHON_EXE) flow/congestion_map.py $@ $(REPORTS)/5_global_route_congestion.rpt $(BUILD)/congestion.png
 	grep "^salu route" $(BUILD)/grt.log
 
-$(RESULTS)/5_route.def: $(STAMPS)/route
+# The routed database goes to the ECO stage, which writes 5_route.odb for the final stage.
+$(RESULTS)/5_route_pre_eco.def: $(STAMPS)/route
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(BUILD)/route.log 2>&1
+	mv $(RESULTS)/5_route.odb $(RESULTS)/5_route_pre_eco.odb
+	mv $(RESULTS)/5_route.sdc $(RESULTS)/5_route_pre_eco.sdc
+	$(call EXPORT_DEF,$(RESULTS)/5_route_pre_eco.odb,$@)
+
+# Setup, hold and limits repaired on extracted parasitics at both corners, and only the touched
+# nets routed again. The summary goes to 5_4_eco.rpt in the reports.
+$(RESULTS)/5_route.def: $(STAMPS)/eco
+	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > $(BUILD)/eco.log 2>&1
 	$(call EXPORT_DEF,$(RESULTS)/5_route.odb,$@)
+	grep "^salu eco" $(BUILD)/eco.log
 
 $(RESULTS)/6_final.gds: $(STAMPS)/final
 	$(ORFS) do-finish > $(BUILD)/final.log 2>&1
@@ -104,8 +118,40 @@ $(BUILD)/layout.png: $(RESULTS)/6_final.gds flow/layout_picture.tcl
 	PICTURE_DEF=$(RESULTS)/6_final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit flow/layout_picture.tcl > $@.log 2>&1
 
+# The placement picture and the timing reports below read the layout as it stands and never
+# rebuild it, so that BUILD can name a frozen copy.
+.PHONY: placement-picture hold-classes paths
+placement-picture: $(BUILD)/placement.png
+$(BUILD)/placement.png: $(RESULTS)/6_final.def flow/placement_picture.tcl
+	PICTURE_DEF=$(RESULTS)/6_final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit flow/placement_picture.tcl > $@.log 2>&1
+
 $(BUILD)/ir_estimate.log: $(RESULTS)/4_cts.def flow/ir_estimate.tcl
 	$(ORFS) run RUN_SCRIPT=flow/ir_estimate.tcl > $@ 2>&1
+
+# Sign-off's ir check at each of the estimate's bump alignments, two runs at a time; the last
+# column is sign-off's verdict. IR_BUILD=build/r8 judges a frozen copy instead of the current build.
+IR_BUILD ?= $(BUILD)
+IR_WORK = build/irwork/$(notdir $(IR_BUILD))
+IR_OFFSETS = 0_0 0_25 25_0 25_25 50_0 50_25 75_0 75_25
+.PHONY: ir-alignments
+ir-alignments:
+	@for offset in $(IR_OFFSETS); do \
+		mkdir -p $(IR_WORK)/$$offset; \
+		scripts/bump_sources $(IR_BUILD)/results/asap7/salu/base/6_final.def $${offset%_*} $${offset#*_} \
+			$(IR_WORK)/$$offset/bumps.toml > $(IR_WORK)/$$offset/bumps.log || exit 1; \
+		sed "s|signoff/bumps.toml|$(IR_WORK)/$$offset/bumps.toml|" signoff/salu.toml > $(IR_WORK)/$$offset/salu.toml; \
+	done
+	@echo $(IR_OFFSETS) | tr ' ' '\n' | xargs -P 2 -I {} sh -c 'signoff run $(IR_WORK)/{}/salu.toml \
+		-D build=$(IR_BUILD) -j 2 --only ir --out $(IR_WORK)/{}/signoff > $(IR_WORK)/{}/signoff.log 2>&1'; \
+	status=$$?; \
+	for offset in $(IR_OFFSETS); do \
+		$(PYTHON_EXE) -c 'import json, re, sys; ir = json.load(open(sys.argv[1]))["checks"]["ir"]; \
+			print("(%s, %s) um" % tuple(sys.argv[2].split("_")), *[item["name"] + " " + \
+			" ".join(re.findall(r"[\d.]+ (?:%|mV)", item["text"])[:2]) for item in ir["items"]], ir["status"])' \
+			$(IR_WORK)/$$offset/signoff/report.json $$offset || echo "($$offset) um: no report"; \
+	done; \
+	exit $$status
 
 # Own checks of the finished layout; CLOCK_STAGE=4_cts reports the tree before routing.
 CLOCK_STAGE ?= 6_final
@@ -114,6 +160,28 @@ clocks: $(RESULTS)/6_final.gds
 		$(if $(filter 6_final,$(CLOCK_STAGE)),CLOCK_REPORT_SPEF=$(RESULTS)/6_final.spef) \
 		CLOCK_REPORT_SDC=constraints/func.sdc > $(BUILD)/clock_report.log 2>&1; \
 	status=$$?; sed -n '/^clock  /,$$p' $(BUILD)/clock_report.log; exit $$status
+
+# Hold buffers by the kind of path they serve, under the constraints that repair saw
+hold-classes:
+	$(ORFS) run RUN_SCRIPT=scripts/hold_classes.tcl RUN_LOG_NAME_STEM=hold_classes \
+		HOLD_CLASSES_DB=$(RESULTS)/6_final.odb HOLD_CLASSES_SPEF=$(RESULTS)/6_final.spef \
+		HOLD_CLASSES_SDC=constraints/implement.sdc HOLD_CLASSES_LIST=$(BUILD)/hold_classes.tsv \
+		> $(BUILD)/hold_classes.log 2>&1; \
+	status=$$?; sed -n '/^hold buffers/,$$p' $(BUILD)/hold_classes.log; exit $$status
+
+# Worst setup and hold paths of each mode, one session per mode; the full paths go to $(BUILD)/paths.
+PATH_MODES := func capture shift bist
+paths:
+	@mkdir -p $(BUILD)/paths
+	@status=0; \
+	for mode in $(PATH_MODES); do \
+		$(ORFS) run RUN_SCRIPT=scripts/worst_paths.tcl RUN_LOG_NAME_STEM=paths_$$mode WORST_PATHS_MODE=$$mode \
+			WORST_PATHS_DB=$(RESULTS)/6_final.odb WORST_PATHS_SPEF=$(RESULTS)/6_final.spef \
+			WORST_PATHS_DIR=$(BUILD)/paths > $(BUILD)/paths/$$mode.log 2>&1 || status=1; \
+		grep -q '^path ' $(BUILD)/paths/$$mode.log || status=1; \
+		sed -n 's/^path //p' $(BUILD)/paths/$$mode.log; \
+	done; \
+	exit $$status
 
 cells: $(RESULTS)/6_final.gds
 	scripts/check_cell_mix $(RESULTS)/6_final.def

@@ -37,12 +37,15 @@ export MACRO_ROWS_HALO_Y = 2
 export TAPCELL_TCL = flow/tapcell.tcl
 export PDN_TCL = flow/pdn.tcl
 
-# Placement; the ports are buffered just before global placement and the scan chains are
-# stitched after it
-export PLACE_DENSITY = 0.60
+# Placement; the ports are buffered just before global placement, density screens beside the
+# centre column shape it, and the scan chains are stitched after it. The cells take 45% of the
+# free area, so a target density of 50% spreads them evenly over the band above the SRAMs.
+export PLACE_DENSITY = 0.50
 export DONT_BUFFER_PORTS = 1
-export PRE_GLOBAL_PLACE_TCL = flow/port_buffers.tcl
-export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = flow/place_screens.tcl
+export SALU_SCREEN_SHARE = 0.6
+export SALU_SCREEN_DENSITY = 45
+export POST_GLOBAL_PLACE_TCL = flow/screens_off.tcl
 export TNS_END_PERCENT = 100
 
 # Routing layers: signals stay on M2 to M7
