@@ -65,11 +65,12 @@ export HOLD_SLACK_MARGIN = 10
 export POST_GLOBAL_ROUTE_TCL = flow/route_check.tcl
 export SALU_GRT_SETUP_LIMIT = -20
 
-# Post-route ECO: repair on extracted parasitics at both corners, margins in ps. The hold margin
-# lies just under 0, so that only ends that miss get buffers, not those that meet narrowly.
+# Post-route ECO: repair on extracted parasitics at both corners, margins in ps. Sign-off's own
+# extraction has read setup up to 10 ps and hold up to 1 ps off the flow's, so the ECO keeps
+# 10 ps of setup and 5 ps of hold in hand.
 export SALU_ECO_THREADS = 4
-export SALU_ECO_SETUP_MARGIN = 0
-export SALU_ECO_HOLD_MARGIN = -0.01
+export SALU_ECO_SETUP_MARGIN = 10
+export SALU_ECO_HOLD_MARGIN = 5
 
 # Final report
 export PRE_FINAL_REPORT_TCL = flow/final_report.tcl

@@ -10,13 +10,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The vertical straps sit on M3 rather than M5. Joined to the rails from M5, they needed a via
 # stack at every row, whose M4 pads cut M4's horizontal tracks in every strap column, and those
 # columns became the bottleneck of the traffic between the groups and the centre. From M3 the
-# stacks up to M6 stand only where the straps cross, with pads of minimum width on M4 and M5.
+# stacks up to M6 stand only where the straps cross.
 # The M3 straps and their spacing sit on the M3 track grid, because straps off the grid left
 # the router with M2 shorts beside them.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M3 -width 0.09 -spacing 0.054 -pitch 5.4 -offset 0.297
+add_pdn_stripe -grid core -layer M3 -width 0.162 -spacing 0.054 -pitch 5.4 -offset 0.297
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # Mesh under the bumps. Each bump of the 50 um array feeds one rail only, so M8 and M9 carry
@@ -29,7 +29,7 @@ add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M3}
-add_pdn_connect -grid core -layers {M3 M6} -min_width_layers {M4 M5}
+add_pdn_connect -grid core -layers {M3 M6}
 
 # The default via arrays break the V6 and V8 spacing rules, so the cuts get a wider pitch.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
