@@ -67,8 +67,8 @@ package salu_tb_pkg;
       fail(message);
   endfunction
 
-  // White-box probes, bound into the clock gate cells and the SRAM collars. A netlist without those
-  // instances binds none, and its runs then go without these checks.
+  // White-box probes, bound into the clock gate cells and the SRAM collars by the own bench runs.
+  // The sign-off bench, and a netlist without those instances, bind none and go without these checks.
   localparam int SRAM_PAIRS = 10;
   localparam int COLLARS = 20;
 
