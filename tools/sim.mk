@@ -1,9 +1,10 @@
-# Testbench of salu: the Verilator build and its twelve runs, and a short run in Poppy.
+# Testbench of salu: the Verilator build and its twelve runs, and a short run in Poppy. The build
+# here adds the white-box probes of tb/salu_tb_probes.sv, which the sign-off bench leaves out.
 # Included by the Makefile; paths are relative to the repository root.
 
 BENCH_BUILD := build/tb
 BENCH_TOP := salu_tb
-BENCH_FILES := model/salu_model_pkg.sv tb/salu_tb_pkg.sv tb/salu_tb_sched.sv tb/salu_tb_lanes.sv \
+BENCH_FILES := model/salu_model_pkg.sv tb/salu_tb_pkg.sv tb/salu_tb_sched.sv tb/salu_tb_lanes.sv tb/salu_tb_probes.sv \
 	tb/salu_tb_axi.sv tb/salu_tb_tap.sv tb/salu_tb_check.sv tb/salu_tb_tests.sv tb/salu_tb.sv
 BENCH_DESIGN := $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard sim/*.v))
 BENCH_PERIOD_NS := 0.7407
