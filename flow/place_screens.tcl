@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] port_buffers.tcl]
 source [file join [file dirname [info script]] columns.tcl]
 
 # Density screens beside the centre column
-# The detector, grant, broadcast and result wires of every group cross the inner halves of
+# The detector, grant, broadcast and result wires of every group cross the inner parts of
 # groups 1 and 2 on their way to the centre, above the SRAMs. Global routing ran short of
 # horizontal tracks there and nowhere else in every trial, so the placer keeps the cells in
 # those two bands sparser than elsewhere.
