@@ -17,6 +17,7 @@ Run   Stage reached              Cells     WNS ps   TNS ns    Hold    Overflow D
 6     GDS, partial sign-off      83,204    +22.2    0         +6.8    1,383    0     44,056 cells
 7     GDS, partial sign-off      83,204    +11.2    0         +6.3    1,116    0     44,118 cells
 8     GDS, whole sign-off        83,204    +11.5    0         +8.9    705      0     42,562 cells
+9     GDS, whole sign-off        86,556    +20.5    0         +9.3    3        0     42,838 cells
 ===== ========================== ========= ======== ========= ======= ======== ===== ============
 
 Hold counts marked v are violating endpoints with ideal clocks before any hold
@@ -34,4 +35,6 @@ Records:
 - `Run 6 <r06_bump_grid.rst>`_: IR drop fed from alternating bumps; M8 and M9 filled with the mesh
 - `Run 7 <r07_gate_test_enable.rst>`_: inferred clock gates open with ``scan_en``, so the chains shift
 - `Run 8 <r08_stitch_by_subtree.rst>`_: chains stitched by clock subtree; the first whole sign-off
-  run of the current layout
+  run of a layout
+- `Run 9 <r09_final_layout.rst>`_: scan capture at the SRAM pins, M3 straps and density screens
+  against the routing bottleneck, HB delay cells for hold, the post-route ECO stage

@@ -1,0 +1,213 @@
+Run 9: scan at the SRAM pins, a grid that leaves M4 free, and the post-route ECO
+================================================================================
+
+Run 9 is the layout of the frozen outline after the one RTL change since the
+freeze. It closes four items left by run 8: scan did not reach the gates between
+the SRAM collars' capture point and the macros, global routing ended 705 tracks
+over the derated capacity, 6,216 hold buffers made up 6% of the cells, and the
+flow had no ECO stage.
+
+SRAM collars in scan
+--------------------
+
+Run 8's fault coverage blocked 47,752 stuck-at faults in the collars, because
+the scan bypass captured the collar's inputs ahead of the BIST multiplexers and
+the merge, and the compare read an idle macro. The bypass now captures what the
+macro's pins would see (enables and address after the BIST multiplexers, the
+write word after the merge) and, in scan mode, feeds the merge's old lanes and
+the compare (commit 46c67a7, specification section Scan). The read path keeps
+its one multiplexer, and synthesis grew from 83,204 to 86,556 cells.
+
+``make fault-coverage`` on the run 9 netlist (796,324 stuck-at faults of
+105,903 cells, in the scan capture cycle at SS functions) reads a test coverage
+of 96.81% (run 8: 91.31%) and a fault coverage of 86.80% (run 8: 81.51%). Faults
+blocked by an SRAM fell from 60,375 to 22,707. What stays undetected, by class:
+
+================================================ ========== ==============================================
+Class                                            Faults     Reason
+================================================ ========== ==============================================
+tied by the capture constants                    41,924     ``scan_mode`` high and ``scan_en`` low hold the
+                                                            functional side of every scan and reset
+                                                            multiplexer and the macros' enables
+proved untestable, pins sharing a net in a cell  38,810     both inputs of a cell on one net
+proved untestable, other                         1,604      redundant or unused logic (SAT proof)
+blocked by an SRAM or a non-scan flop            22,707     the macros' read data (12,955 in the collars,
+                                                            left to BIST), logic fed only from it, and the
+                                                            TAP and reset synchronizers, which are not
+                                                            scanned
+aborted or undetected                            71         neither the 131,072 random patterns nor SAT
+                                                            settled them in its budget
+================================================ ========== ==============================================
+
+The bench's scan run checks every collar against the specification's formula
+on every scan-mode edge (3,876 merges, 30,456 writes and 51,200 BIST accesses in
+scan mode), through probes that only the own bench build binds.
+
+Global routing
+--------------
+
+In run 8 the overflow sat above the SRAMs in the inner halves of groups 1 and 2
+and at the centre, and 57 to 76% of the overflowing gcells lay in the columns of
+the M5 straps, which hold 16% of the gcells. Each M5 strap met the M2 rails
+through a via stack at every row, and the stacks' M4 pads cut M4's horizontal
+tracks in every strap column. So the group-to-centre traffic met a narrow
+column every 5.4 um.
+
+The vertical straps over the cells moved to M3, on the M3 track grid, and meet
+M6 only where the two cross; the SRAMs got M5 straps of their own. That took a
+trial from 187 to 117 tracks and removed the columns from the congestion map.
+Straps off the M3 track grid left 73 router violations (M2 shorts beside them);
+on the grid the router finished clean. The placement target went from 60% to
+50%, since the cells need 45% of the free area, and two screens keep the inner
+parts of groups 1 and 2 at 45% during global placement. Together with the delay
+cells below, global routing ends at 3 tracks over: single tracks in the row of
+the M6 strap at y = 127 um (x = 104, 191 and 229 um), each with free tracks
+physically. We did not get it to zero, and it stays listed as open.
+
+.. code-block:: text
+
+   run 8:  [INFO GRT-9010] 671 gcell edges exceed the adjusted capacity by 705 tracks
+   run 9:  salu route: 3 tracks over the derated capacity, setup slack 6.5 ps
+
+Hold buffers
+------------
+
+``make hold-classes`` sorts every hold buffer by the worst hold path through it.
+Hold repair could use only small buffers, because the platform's dont-use list
+bars the HB delay cells along with the other fractional-drive cells; it now
+frees them.
+
+=========================== ============ ============ =============== ==============
+Class                       Run 8        Run 9        Run 9 endpoints Run 9 skew p50
+=========================== ============ ============ =============== ==============
+input ports (lane)          2,542        1,630        522             +2.4 ps
+output ports (lane)         1,992        88           42              +9.4 ps
+functional D within clk     646          376          295             +2.8 ps
+scan shift across subtrees  299          226          207             +1.0 ps
+scan shift within a subtree 272          209          185             +1.6 ps
+aclk to clk                 230          121          58              +10.8 ps
+input ports (axi, sched)    192          321          128             -0.3, +4.7 ps
+into SRAM pins              21           54           43              -28.0 ps
+other                       22           56           30
+total                       6,216        3,081
+=========================== ============ ============ =============== ==============
+
+The lane ports remain the largest class. Their cause is in the limits: the
+minimum port delay is 0 against the mean clock arrival, and the port register's
+clock path shares only the root with the reference register, so the 5% early and
+late derates on some 220 ps of insertion at FF open about 35 ps that the data
+path must cover. Scan shift between subtrees is down to 226 buffers since run 8's
+stitch by subtree. We did not change the ``aclk`` tree. The flow balances it at
+SS on the placement estimate (+2.3 ps there, with 17 delay buffers of BUFx2),
+but after routing it sits +23.3 ps (SS) and -8.2 ps (FF) off the mean of its 147
+``clk`` partners (run 8: +13.7 and -14.3). The two corners are 31.5 ps apart
+because the delay buffers are all cell delay, while part of the
+``clk`` tree's insertion is wire, which scales less between corners. Matching
+that would take a delay line built like the tree; 121 buffers pad the crossing
+paths in the meantime.
+
+Post-route ECO
+--------------
+
+``flow/eco.tcl`` repairs setup, hold and limits on extracted parasitics at SS
+and FF, routes the touched nets again and reports what it changed. It keeps
+10 ps of setup and 5 ps of hold in hand, since sign-off's extraction has read
+setup up to 10 ps and hold up to 1 ps off the flow's.
+
+.. code-block:: text
+
+   cells resized                   4
+   cells added                   171
+   nets rerouted                 314
+   router violations               0
+                              before    after
+   slow setup (ps)              -6.7     20.5
+   fast hold (ps)                1.4      9.3
+
+Figures
+-------
+
+========================================== ================= =================
+Figure                                     Run 8             Run 9
+========================================== ================= =================
+synthesized cells                          83,204            86,556
+standard cells after layout (no fill)      103,436           105,903
+hold buffers                               6,216             3,081
+global route, tracks over derated capacity 705               3
+router violations                          0                 0
+setup WNS, SS (flow)                       +11.5 ps          +20.5 ps
+hold WNS, FF (flow)                        +9.7 ps           +9.3 ps
+``clk`` insertion (mean) and skew, SS      335.0, 47.5 ps    368.3, 43.3 ps
+``clk`` insertion and skew, FF             206.4, 29.4 ps    219.6, 34.5 ps
+``aclk`` against its ``clk`` partners      +13.7 SS, -14.3   +23.3 SS, -8.2 FF
+                                           FF
+clock slew, SS / TT / FF                   34.6 / 26.2 /     32.8 / 24.3 /
+                                           22.4 ps           20.3 ps
+port groups, SS                            -17.7 to +13.0 ps -21.4 to +14.3 ps
+IR estimate, worst of eight alignments     1.80%             1.96%
+========================================== ================= =================
+
+Worst paths
+-----------
+
+``make paths`` gives the five worst setup paths at SS in func, capture and bist,
+and the five worst hold paths at FF in every mode. The three modes share their
+worst setup paths, and all four their worst hold paths.
+
+.. code-block:: text
+
+   func  slow setup 20.4  launch 388.7 data 662.7 capture 1068.6  u_scalar.part_row[32] -> u_scalar.out_result[24]/D
+   func  slow setup 21.5  launch 388.7 data 669.9 capture 1070.1  u_scalar.part_row[32] -> u_scalar.out_result[31]/D
+   func  slow setup 23.9  launch 408.9 data 484.8 capture  980.9  g_group[3].u_group.detect_and[22] -> u_scalar.u_clock_gate.u_icg/ENA
+   func  slow setup 25.3  launch 388.7 data 654.5 capture 1070.3  u_scalar.part_row[32] -> u_scalar.out_result[22]/D
+   func  slow setup 25.4  launch 396.2 data 615.1 capture 1077.1  lane_op_ready -> u_result.slot_count[4]/D
+   func  fast hold   9.3  launch 199.1 data  52.0 capture  228.8  axi_wstrb[0] -> u_axi.reg_wstrb[0]/D
+   func  fast hold  10.0  launch 199.9 data  28.6 capture  230.3  g_group[3]...u_sram.bypass[127] -> ...bypass[121]/SI
+   func  fast hold  10.2  launch 212.9 data  29.6 capture  248.1  u_uniform_bank...bypass[18] -> ...g_bank[2]...bypass[18]/SI
+   func  fast hold  10.5  launch 201.8 data  30.6 capture  235.5  g_group[0]...g_bank[0]...bypass[64] -> ...g_bank[1]...bypass[65]/SI
+   func  fast hold  10.6  launch 207.5 data  29.5 capture  240.3  g_group[0]...g_bank[1]...bypass[12] -> ...g_bank[0]...bypass[18]/SI
+
+The last stage of the scalar multiply limits setup: its partial-product rows
+feed the final adder and the result register (660 to 670 ps of logic). The
+detector's decision into the scalar datapath's clock gate follows, with the
+gate's 53 ps setup, and then the lane port's ready into the result slot count.
+Hold is limited by the ECO's 5 ps margin plus the flow's repair margin: the
+AXI input paths, and shift paths between the collars' bypass registers of
+neighbouring SRAMs, whose gated clocks differ by about 30 ps.
+
+Tests
+-----
+
+Four mutants survived run 8's bench. The bench now counts the gated clock
+edges of every SRAM pair while nothing is issued, which catches the three that
+keep a pair's gate open (3, 97 and 108 of that draw), checks the collars' scan
+path, and resets the core in the middle of BIST. The two white-box checks need
+probes inside the design, which the sign-off command's bench may not have, so
+they live in a file that only the own bench build (``make bench``) adds. With
+the design's one change since run 8 the draw changed too. Sign-off's mutant
+check on the sign-off bench reads 86.7% of all and 95.0% of control, and leaves
+four survivors:
+
+* 3 and 99 keep an SRAM pair's clock gate open; ``make bench`` catches them,
+  the sign-off bench can't see it at the ports.
+* 0 takes the reset off the BIST input registers of one collar. A core reset
+  opens every SRAM pair gate and clears ``bist_active`` on its first edge, so
+  by the second edge those registers load zero; the mutant differs only within
+  a reset, and we count it as equivalent at the ports.
+* 17 holds the AXI reset bypass in its functional setting in scan mode. It
+  differs only when the synchronizer's flop powers up at 1 while ``aresetn``
+  is low in scan mode, and only for the first ``aclk`` edge.
+
+The resets run now writes and reads back every SRAM after each reset. Against
+a copy whose SRAM pair gates stay shut through a reset, it fails on 17 of 60
+seeds, the same 17 as before. On the other 43 seeds no collar register is left
+set after power-up, so that copy behaves exactly as the design does there; on
+4 of them a stale register sits only in a pair whose first access reads an
+undefined row. The check therefore catches the fault wherever it changes
+anything seen at the ports.
+
+Not done
+--------
+
+Global routing keeps 3 tracks over the derated capacity. The ``aclk`` offset
+was analysed but not changed.
