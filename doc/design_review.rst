@@ -68,12 +68,14 @@ Review of the plan
        random initial values), resets the core and checks through the
        ``CONFLICTS`` counter that the flags of never-written registers are
        clear; ``+test=resets`` checks the first instruction after each reset,
-       and also starts from a random state and writes first into 6 of the 20
-       SRAM collars (bank 0 of each group, uniform banks 0 and 2), which
-       catches a reset that leaves the SRAM pair gates shut. Which collars start
-       in a BIST state depends on the simulator's random seed (seed 5 catches
-       it, 17 of 60 seeds do), so a change of simulator version can blunt this
-       run without warning.
+       and also starts from a random state and writes every SRAM after each
+       reset and reads it back. The first access of 12 of the 20 SRAMs (banks
+       0 and 1 of each group and the four uniform banks) is a checked write,
+       which catches a reset that leaves the SRAM pair gates shut. Banks 2 and
+       3 are read first, so a stale collar there goes unseen. Which collars
+       start in a BIST state depends on the simulator's random seed (the run
+       uses seed 5), so a change of simulator version can blunt this run
+       without warning.
    * - R5
      - After a BIST the start bit stays set. A core reset cleared the record of
        the finished run, BIST started again two edges after release with the
@@ -158,12 +160,16 @@ Second review
      - Neither scan nor BIST tests the logic around the SRAMs, so a stuck
        crossbar input or write-data bit escapes.
      - serious
-     - In scan mode the SRAMs are not accessed, and each collar captures its
-       inputs and returns them as read data (specification, Scan).
-     - ``+test=scan`` in RTL, and ``make fault-coverage`` on the final
-       netlist. Only partly closed: the collar captures the functional inputs
-       before the BIST muxes and the lane merge, so those gates, and the BIST
-       compare on the macro's read data, are blocked in scan (run 8).
+     - In scan mode the SRAMs are not accessed. Each collar's bypass register
+       captures what the macro's pins would see (enable, write enable and
+       address after the BIST multiplexers, and the write word after the
+       merge), returns it as read data, and feeds the merge and the BIST
+       compare (specification, Scan). Up to run 8 the capture took the
+       functional inputs ahead of the BIST multiplexers and the merge, which
+       left 47,752 stuck-at faults blocked in the collars.
+     - ``+test=scan``'s collar check against the specification's formula on
+       every scan-mode edge, and ``make fault-coverage`` on the final netlist
+       (run 9: 96.81% test coverage, 86.80% fault coverage; run 8: 91.31% and 81.51%)
    * - R15
      - A lane result from before a core reset arrives after it and is written
        to a new instruction's destination.
@@ -180,9 +186,9 @@ Second review
        the outline is frozen (Floorplan and clocking plan, Power grid and IR
        drop).
      - the IR estimate after the clock tree at eight alignments (3.76% with
-       the first mesh, 1.84% once M8 and M9 were filled), then sign-off's ir
-       check with pads at the worst alignment (1.80% in run 6, 2.05% in
-       run 8)
+       the first mesh, 1.84% once M8 and M9 were filled, 1.96% with the M3
+       straps of run 9), then sign-off's ir check with pads (1.80% in run 6, 2.05% in run 8 at one
+       alignment, and in run 9 at every one of the eight, worst 2.13% on VSS)
    * - R17
      - A synchronizer on the release of ``trst_n`` made the TAP ignore the first
        two ``tck`` edges after it.

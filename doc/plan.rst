@@ -32,13 +32,13 @@ Macro                            Count  Size (um)        Area (um2)
 total                                                    23,876
 ================================ ====== ================ ==========
 
-Cell counts will come from synthesis. Until the first full-size synthesis the
-figures below are the plan's estimate, and the last column is left for the
-synthesized numbers.
+The cell counts below are the plan's estimate by unit. The last column gives the
+synthesized total at RTL freeze (commit a4fc490) and after the one RTL change
+since then.
 
-================================================ ================= ================
-Unit                                             Estimate (cells)  First synthesis
-================================================ ================= ================
+================================================ ================= ==========================
+Unit                                             Estimate (cells)  Synthesized (cells)
+================================================ ================= ==========================
 collector entries and crossbar                   25,000
 dispatch register, port register, expansion      9,500
 detectors                                        6,000
@@ -49,24 +49,38 @@ scalar datapath                                  6,500
 SRAM collars with scan capture, BIST, TAP        9,100
 AXI port and counters                            2,000
 buffering added by synthesis (about 15%)         12,600
-total                                            about 97,000
-================================================ ================= ================
+total                                            about 97,000      83,204
+total after the collar change (commit 46c67a7)                     86,556
+================================================ ================= ==========================
 
 The result buffer has 16 slots of about 540 bits instead of the nine that an
 earlier estimate assumed, which adds about 7,000 cells. The scan capture registers in the
 SRAM collars add 2,176 flops with their read-data multiplexers, about 4,400 cells.
-If synthesis has to keep every register, the total grows by about 5% to 102,000.
-That is still below the 110,000 cells up to which one level can be signed off.
-Should the first synthesis land above that, ``LANES`` = 8 is the
-fallback.
+If synthesis had to keep every register, the total would grow by about 5% to
+102,000, still below the 110,000 cells up to which one level can be signed off.
+``LANES`` = 8 was the fallback for a count above that. Synthesis came in well
+below the estimate, and the block keeps 16 lanes.
+
+The one RTL change after the freeze moved the collars' scan capture to the macro
+pins (specification, Scan). It added 3,352 cells and took the area with the
+SRAMs from 37,627 to 37,897 um2. The functional read path keeps its one
+multiplexer and gains no cycle, and the merge's old-word term gains an AND with
+``scan_mode`` on its select only.
 
 About 25,000 of the cells are flops, mostly 1,692-bit collector entries (four),
 540-bit result slots (16) and the 1,536-bit dispatch and port registers. As scan
 flops (0.36 um2 each) they take about 9,100 um2, and the other 72,000 cells at an
 average of 0.085 um2 take about 6,100 um2. With 15,200 um2 of cells the core
 needs (15,200 + 23,876) / 0.58 = 67,400 um2, and a 3:1 rectangle of that area is
-450 x 150 um. The outline is fixed from the synthesized area at RTL freeze and
-will move with it.
+450 x 150 um.
+
+The outline was fixed from the netlist of the RTL freeze and is given to the flow
+as it stands. With the flops counted at their scan size, its cells and SRAMs
+take about 40,100 um2. At 58% that needs a core of 459.81 x 150.39 um
+(69,151 um2), whose height is a whole number of 0.27 um rows. With the core
+2.16 um (eight rows) inside the die all round, the die is 464.13 x 154.71 um, or
+71,806 um2, and the sign-off limits hold the die area to at most that. The
+collar change raised the area by less than 1% and left the outline alone.
 
 Macro placement
 ===============
@@ -97,12 +111,14 @@ between them.
 
 The sizes follow from the macros:
 
-* A group column is 4 x 16.72 um of macro, two channels of 12 um and 1 um between
-  the pairs, so 92 um. Four columns take 368 um.
-* The centre column is what is left, 450 - 368 = 82 um. Its four uniform SRAMs
-  stand as two facing pairs with an 8 um channel, about 25 x 86 um in all.
-* The datapath band is 150 - 84 - 2 = 64 um tall, with 2 um of halo above the
-  macros.
+* A group column takes 21% of the core width, 96.6 um. It needs at least
+  4 x 16.72 um of macro and two channels of 12 um, 90.9 um, and each facing pair
+  is centred in its half of the column.
+* The centre column is what is left, 459.81 - 4 x 96.56 = 73.6 um. Its four
+  uniform SRAMs stand as two facing pairs with 12 um channels, 28.7 um wide
+  each, with 8 um between the pairs for the ``clk`` and ``rst_n`` pins.
+* The datapath band is 150.39 - 84 - 2 = 64.4 um tall, with 2 um of halo above
+  the macros.
 
 A channel carries the vertical wires between its two macros and the band. With
 one write bus shared by the four SRAMs of a group, which is possible because only
@@ -120,7 +136,9 @@ the floorplan script places taps in the channel rows itself.
 
 Cells have about 42,500 um2 to go in: the band (28,800 um2), the channels
 (8,100 um2) and the centre column below the band (5,600 um2). At 15,200 um2 that
-is 36% on average, and about 42% in the band, which holds most of the flops.
+is 36% on average, and about 42% in the band, which holds most of the flops. In
+the layout the cells take 45% of the free area, which sets the placement density
+(Placement and routing).
 
 With ``LANES`` = 8 the vector macros are ``fakeram_256x64`` (42 um tall) and the
 outline is derived again from that synthesis.
@@ -129,21 +147,20 @@ Pins
 ====
 
 The north edge carries 2,091 pins. Each lane has 130 (three operand slices of 32,
-32 result bits and two mask bits), and 11 pins are shared. The shared pins take
-3.2 um at the middle, which leaves (450 - 3.2) / 16 = 27.9 um a lane, or 0.215 um
-a pin. The pins alternate between M5 and M7. A lane puts 65 pins on each layer at
-0.384 um (every eighth M5 track and every sixth M7 track), which takes 25 um of
-its 27.9 um slice and leaves about 3 um between lanes.
+32 result bits and two mask bits), and 11 pins are shared. The four lanes of a
+group share the width of their own column, 96.6 um, which gives about 24 um a
+lane and puts the pins 0.186 um apart. Each lane starts with its two mask pins
+and then takes each bit's three operands and result together. The pins
+alternate between M5 and M7, 0.371 um apart on each layer. The 11 shared pins
+take 10 um at the middle of the centre column, between lanes 7 and 8.
 
-A lane's slice does not sit exactly above its group column, because the lanes are
-evenly spread and the centre column sits between groups 1 and 2. Lanes 6 to 9 are
-the farthest off, by up to 40 um. The port registers sit under their pins, so
-this distance falls on the path from the dispatch register to the port register,
-where it costs about 30 ps and there is plenty of slack.
+Every lane's pins therefore sit above its own group column, and so do the port
+and result registers under them. The centre column carries only the shared pins.
 
-The other edges are easy. The 65 scheduler pins use the middle of the west edge,
-and the 147 pins of the east edge (clocks and resets, 106 AXI, three TAP and 34
-scan pins) take about 1 um each on one layer, and we use both M4 and M6. ``clk`` and ``rst_n`` sit at
+The other edges are easy. The 65 scheduler pins are spread along the west edge
+above the SRAMs, and the 147 pins of the east edge (clocks and resets, 106 AXI,
+three TAP and 34 scan pins) along the east edge above the SRAMs, with AXI at the
+north end. Both edges alternate between M4 and M6. ``clk`` and ``rst_n`` sit at
 the middle of the south edge.
 
 Timing budgets
@@ -257,9 +274,21 @@ Core clock tree
 
 ``clk`` enters at the middle of the south edge. The tree reaches the SRAM clock
 pins along the south edge, where the ``S`` and ``FS`` macros have them, and climbs
-about 100 um into the band for the registers. The register tree's insertion delay
-is about 280 ps (150 ps of trunk to the farthest group, 30 ps of gate and 100 ps
-below it), an estimate until the first tree is built.
+about 100 um into the band for the registers. The plan put the register tree's
+insertion delay at about 280 ps (150 ps of trunk to the farthest group, 30 ps of
+gate and 100 ps below it). The routed tree of run 9, in functional mode, is
+longer than that:
+
+========== ======== ================ ========= ===============
+Clock      Corner   Mean insertion   Skew      Max clock slew
+========== ======== ================ ========= ===============
+``clk``    SS       368.3 ps         43.3 ps   32.8 ps
+``clk``    FF       219.6 ps         34.5 ps   20.3 ps
+``clk``    TT       272.6 ps         38.3 ps   24.3 ps
+``aclk``   SS       388.2 ps
+``aclk``   FF       215.7 ps
+``tck``    SS       163.0 ps
+========== ======== ================ ========= ===============
 
 SRAM clocks are built to arrive about 60 ps ahead of the register tree at SS,
 about 35 ps at FF. The SRAMs need 50 ps of hold at their inputs, and with 8 ps of
@@ -268,12 +297,22 @@ change at its pins. The fastest input path (a flop beside the collar at about
 20 ps clock to Q at FF, then a 10 ps collar multiplexer) supplies 30 ps, so the
 register clock must come at least 28 ps after the SRAM clock. At 35 ps this
 holds without delay cells, and the read path gains the same 60 ps at SS that
-the address path loses.
+the address path loses. In run 9 the vector SRAMs' clocks lead the register mean
+by 49 to 59 ps at SS and 30 to 40 ps at FF, and the uniform SRAMs' by 70 to
+72 ps at SS and 40 to 46 ps at FF.
 
 The registers on port paths (lane port and result registers along the north
 edge, the scheduler port on the west, AXI on the east) must arrive within 37 ps
 (5% of the period) of their mean clock arrival. They are balanced as one
-level of the tree.
+level of the tree. In run 9 each group fits the window at SS:
+
+=========== ======================= ======
+Port group  Spread about its mean   Width
+=========== ======================= ======
+lane        -21.4 to +14.3 ps       35.7 ps
+sched       -11.5 to +13.6 ps       25.1 ps
+axi         -2.4 to +2.2 ps         4.6 ps
+=========== ======================= ======
 
 Clock gates
 -----------
@@ -327,15 +366,28 @@ flow's hold repair. No chain ends on the first stage of a synchronizer.
 Power grid and IR drop
 ======================
 
-The grid has M1/M2 rails along the cell rows, M5 and M6 straps over cells and
-SRAMs (the SRAM supply pins are M4 bars across each macro, reached from M5), and a
-full M8/M9 mesh that takes the supply from the chip's bumps. Signals stay on M1 to
-M7.
+The grid has M1/M2 rails along the cell rows, vertical M3 straps over the cells,
+horizontal M6 straps over cells and SRAMs, and a full M8/M9 mesh that takes the
+supply from the chip's bumps. The SRAM supply pins are M4 bars across each
+macro, and every SRAM has its own grid of M5 straps that joins the bars to M6.
+Signals stay on M1 to M7.
+
+The M3 straps come in VDD/VSS pairs of 0.162 um every 5.4 um. They join the
+rails through M2-M3 vias, and they reach M6 through via stacks only where the
+two cross. In run 8 the vertical straps were on M5, and joining them to the
+rails needed a via stack at every row. The M4 pads of those stacks cut M4's
+horizontal tracks in every strap column, and those columns became the
+bottleneck of the traffic between the groups and the centre. They hold 16% of
+the gcells but held 57 to 76% of run 8's overflowing gcells. The straps and their
+spacing must sit on the M3 track grid. Straps off the grid left the router with
+73 violations (M2 shorts beside the straps), and on the grid it routes clean.
 
 The limit is 3% static drop at 1.25 times peak load. Drop is linear in current,
 so this is 2.4% at peak load, and the workload (sustained non-uniform issue with
 all banks reading) is the peak. At the typical corner's 0.7 V the limit is
-16.8 mV at the workload's power. The block is one level, so all of it is ours.
+16.8 mV at the workload's power. The block's figure is counted from ideal
+supplies at the bumps, and the chip's package, bumps and grid must fit in what
+the block leaves of the limit.
 
 The workload's power is about 140 mW (an estimate). The SRAMs take 70 mW at the
 assumed 4 mW for each ``fakeram_256x128`` and 1.5 mW for each
@@ -369,7 +421,7 @@ The grid therefore needs about half the resistance behind that figure. Signals
 end on M7, so M8 and M9 belong to the supply alone, and we fill both with straps at
 the layer's maximum width of 2 um and the 1 um spacing that wide straps need,
 alternating VDD and VSS. Each rail then has a third of each layer. M7 straps of
-0.544 um every 12.8 um for each rail join the mesh to the M5/M6 straps over the
+0.544 um every 12.8 um for each rail join the mesh to the M6 straps over the
 cell rows and macros, and we keep them sparse because M7 also carries signals.
 
 The IR estimate (``make ir``) runs after the clock tree, because before it each
@@ -379,11 +431,68 @@ for eight offsets of a VDD bump from the die's lower left corner (x in 0, 25, 50
 and 75 um, y in 0 and 25 um). Together these cover all alignments on a 25 um
 step, because a shift of 50 um in y equals one of 50 um in x with the rails
 swapped. The first mesh, 1.6 um straps every 12.8 um for each rail, read 3.76% at
-the worst offset on the routed layout. The full M8/M9 fill reads 1.80% on run 8,
-with the worst case on VDD with the first VDD bump at (25, 0) um. Sign-off's ir
-check takes the same pads at that offset (``scripts/bump_sources`` writes them
-into ``signoff/bumps.toml``) and reads 2.05% (run 8). Sign-off judges that one
-offset only, so the 0.35 points to the limit must also cover the others.
+the worst offset on the routed layout.
+
+========================================= ================= =================
+IR drop                                   Run 8 (M5 straps) Run 9 (M3 straps)
+========================================= ================= =================
+estimate, worst of the eight offsets      1.80%             1.96%
+rail and first VDD bump at the worst      VDD, (25, 0) um   VDD, (75, 25) um
+sign-off's ir check, worst judged         2.05% at          2.13% on VSS at
+                                          (25, 0) um only   (0, 0) um, worst
+                                                            of all eight
+========================================= ================= =================
+
+Sign-off's ir check takes the same pads (``scripts/bump_sources`` writes them
+into ``signoff/bumps.toml``). ``make ir-alignments`` runs it at each of the eight
+offsets, each run on its own, and ``signoff/bumps.toml`` holds the offset that
+sign-off found worst, so that every whole sign-off run judges that one. In run 9
+all eight pass, and the estimate read up to 0.2 points low and ranked the
+offsets differently, which is why the choice follows sign-off's figures.
+
+Placement and routing
+=====================
+
+The cells take 45% of the free area, so global placement aims at a density of
+50% (60% up to run 8), which spreads them evenly over the band above the SRAMs.
+Every group's traffic to the centre (grants, detector results, broadcast and
+results) crosses the inner part of groups 1 and 2, above the SRAMs.
+While global placement runs, two density screens hold the cells there to 45%.
+Each covers the 60% of the group column next to the centre, from the SRAM tops
+at 86.2 um to the top of the core:
+
+======== ================== ================
+Screen   x (um)             y (um)
+======== ================== ================
+group 1  137.3 to 195.3     86.2 to 152.6
+group 2  268.8 to 326.8     86.2 to 152.6
+======== ================== ================
+
+The screens are removed when global placement ends, before the scan stitch,
+because legalization would count the well taps under them as misplaced.
+
+Hold repair may use the HB delay cells (``HB1xp67`` to ``HB4xp67``), which pad a
+path with one cell instead of a string of small buffers. The layout carried
+6,216 hold buffers in run 8 and 3,081 in run 9.
+
+Global routing left 705 tracks over the derated capacity in run 8 and 3 in
+run 9. The three are single tracks, at (194, 124) um and two other spots, and
+each of those edges has free tracks physically. The router reported no
+violations in either run.
+
+After detailed routing, the post-route ECO (``make eco``) repairs setup, hold and
+the electrical limits on extracted parasitics at SS and FF, and routes only the
+nets that it touched. It keeps 10 ps of setup and 5 ps of hold in hand, because
+sign-off's own extraction has read setup up to 10 ps and hold up to 1 ps away
+from the flow's. In run 9 the ECO added 171 cells, resized 4 and rerouted 314
+nets, and the router again reported no violations.
+
+========================== ============== =============
+Worst slack (flow), run 9  Before the ECO After the ECO
+========================== ============== =============
+setup at SS                -6.7 ps        +20.5 ps
+hold at FF                 +1.4 ps        +9.3 ps
+========================== ============== =============
 
 Checks
 ======
@@ -391,13 +500,15 @@ Checks
 The figures of this plan were checked by these runs, in this order, and the run
 records give the results:
 
-* the first full-size synthesis, for the cell count and area, which fix the
+* the first full-size synthesis, for the cell count and area, which fixed the
   outline at RTL freeze (runs 1 to 3)
 * the floorplan check in CI, for utilization, keep-outs, pin sides, macro
   orientation and routing layers
 * placed timing at the slow corner, for the arbitrate path and the
   ``lane_op_ready`` hold (runs 1 to 3)
-* the first clock tree, for insertion delay, the early SRAM clock and the port
-  register window (runs 4 and 5)
+* the clock tree, for insertion delay, the early SRAM clock and the port
+  register window (runs 4 and 5, and run 9 on the routed layout)
 * the IR estimate after the clock tree and sign-off's ir check with the bumps,
-  for the grid (run 6).
+  for the grid (runs 6, 8 and 9)
+* global routing, the router and the post-route ECO, for the grid's M3 straps,
+  the density screens and the timing on extracted parasitics (run 9).
