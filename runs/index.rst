@@ -17,7 +17,7 @@ Run   Stage reached              Cells     WNS ps   TNS ns    Hold    Overflow D
 6     GDS, partial sign-off      83,204    +22.2    0         +6.8    1,383    0     44,056 cells
 7     GDS, partial sign-off      83,204    +11.2    0         +6.3    1,116    0     44,118 cells
 8     GDS, whole sign-off        83,204    +11.5    0         +8.9    705      0     42,562 cells
-9     GDS, whole sign-off        86,556    +20.5    0         +9.3    3        0     42,838 cells
+9     GDS, whole sign-off        86,556    +20.5    0         +9.0    3        0     42,838 cells
 ===== ========================== ========= ======== ========= ======= ======== ===== ============
 
 Hold counts marked v are violating endpoints with ideal clocks before any hold

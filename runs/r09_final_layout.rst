@@ -145,7 +145,34 @@ clock slew, SS / TT / FF                   34.6 / 26.2 /     32.8 / 24.3 /
                                            22.4 ps           20.3 ps
 port groups, SS                            -17.7 to +13.0 ps -21.4 to +14.3 ps
 IR estimate, worst of eight alignments     1.80%             1.96%
+IR drop, sign-off, worst of eight          2.05% (one run)   2.13% (VSS, (0, 0))
 ========================================== ================= =================
+
+IR drop at every bump alignment
+-------------------------------
+
+``make ir-alignments`` ran sign-off's ir check on the run 9 layout at each of
+the eight alignments of the bump array, each in a run of its own, with the
+SRAMs' assumed power (estimates). All pass the limit of 2.4%. The worst is VSS
+with the first VDD bump at (0, 0) um, and signoff/bumps.toml now holds that
+alignment (run 8's sign-off judged (25, 0) um).
+
+============== ================= =================
+First VDD bump VDD drop          VSS drop
+============== ================= =================
+(0, 0) um      1.82% (12.7 mV)   2.13% (14.9 mV)
+(0, 25) um     1.75% (12.2 mV)   2.09% (14.6 mV)
+(25, 0) um     1.82% (12.7 mV)   2.04% (14.3 mV)
+(25, 25) um    1.80% (12.6 mV)   2.07% (14.5 mV)
+(50, 0) um     1.86% (13.1 mV)   1.82% (12.7 mV)
+(50, 25) um    1.80% (12.6 mV)   1.92% (13.5 mV)
+(75, 0) um     1.87% (13.1 mV)   2.13% (14.9 mV)
+(75, 25) um    1.93% (13.5 mV)   2.12% (14.8 mV)
+============== ================= =================
+
+The estimate at the clock tree stage read 1.96% at its worst, (75, 25) um on
+VDD, so it reads low by up to 0.2 points and ranks the alignments differently.
+Moving the straps to M3 moved the worst point to VSS; run 8 read 2.05% on VDD.
 
 Worst paths
 -----------
@@ -184,9 +211,10 @@ keep a pair's gate open (3, 97 and 108 of that draw), checks the collars' scan
 path, and resets the core in the middle of BIST. The two white-box checks need
 probes inside the design, which the sign-off command's bench may not have, so
 they live in a file that only the own bench build (``make bench``) adds. With
-the design's one change since run 8 the draw changed too. Sign-off's mutant
-check on the sign-off bench reads 86.7% of all and 95.0% of control, and leaves
-four survivors:
+the design's one change since run 8 the draw changed too. In the whole sign-off
+run below, the mutant check on the sign-off bench read 90% of all (27 of 30
+caught, one proved equivalent) and 95% of control (19 of 20), and named these
+survivors:
 
 * 3 and 99 keep an SRAM pair's clock gate open; ``make bench`` catches them,
   the sign-off bench can't see it at the ports.
@@ -205,6 +233,44 @@ set after power-up, so that copy behaves exactly as the design does there; on
 4 of them a stale register sits only in a pair whose first access reads an
 undefined row. The check therefore catches the fault wherever it changes
 anything seen at the ports.
+
+Whole sign-off run
+------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on a clean clone of commit cf84421
+with an empty build folder and HOME. The layout came out identical to the
+development build (the same route, ECO and final figures), and the sign-off
+command ended in SIGNOFF PASS after 70 minutes; its figures are recorded in
+``runs/signoff.csv``. The lock check had nothing to compare in the clone.
+
+.. code-block:: text
+
+   PASS  slack        84 of 84 items passed
+   PASS  electrical   25 of 25 items passed
+   PASS  clocks       44 of 44 items passed
+   PASS  power        5 of 5 items passed
+   PASS  ir           2 of 2 items passed
+           ir drop/VSS 2.131 % (at most 2.4), 14.9 mV at clkbuf_2_1__f__029247_ (337.878, 60.48)
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        2 of 2 items passed
+   figures: ... synth_cells=86556 die_area_um2=71806 power_mw=226.47 setup_slack_ns=0.024306 hold_slack_ns=0.009008 ...
+   SIGNOFF PASS salu: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+============================================= ================= =================
+Figure (sign-off)                             Run 8             Run 9
+============================================= ================= =================
+setup WNS, every mode and corner              +20.8 ps          +24.3 ps
+hold WNS, every mode and corner               +8.9 ps           +9.0 ps
+power at the workload (SRAMs assumed)         222.8 mW          226.5 mW
+IR drop, worst judged                         2.05%             2.13%
+mutants killed, all and control               93.3%, 90.0%      90%, 95%
+coverage, lines and branches                  99.2%, 93.5%      99.5%, 93.9%
+die area against the goal of 71,806 um2       -                 71,806 um2
+wire length                                   1.31 m            1.44 m
+============================================= ================= =================
 
 Not done
 --------
