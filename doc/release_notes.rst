@@ -1,0 +1,147 @@
+=============================
+Release notes for salu 1.0
+=============================
+
+``salu`` is the register file, uniform-operand detection and scalar execution
+block of one quarter of a GPU compute unit. It holds four banks of 256 rows by
+512 bits in 16 SRAMs, collects up to three operands per instruction for 16
+vector lanes, and runs instructions whose operands hold one value in every
+active lane once on a 32-bit scalar datapath. It is laid out flat on ASAP7 at
+1.35 GHz, with scan, March C- memory BIST on all 20 SRAMs and an IEEE 1149.1
+TAP. Release 1.0 is the first hand-off of the block to compute-unit integration.
+
+Release run
+===========
+
+=================================== ==========================================================
+Item                                Value
+=================================== ==========================================================
+commit                              cf84421 (the layout; later commits change documents only)
+run                                 run 9 (runs record, Run 9)
+sign-off verdict                    SIGNOFF PASS, 27 checks, from a clean clone
+worst setup and hold slack          setup +24.3 ps, hold +9.0 ps
+scan fault and test coverage        96.81% of testable faults, 86.80% of all
+=================================== ==========================================================
+
+These figures come from ``make signoff`` with an empty build folder. The
+sign-off command's release run (``signoff run --release``) on that build has not
+been made yet, so release 1.0 is not declared. The clock insertion delays, the
+``aclk`` offset, power and IR drop of the layout are given in the
+`Integration notes <integration.rst>`_.
+
+Contents
+========
+
+============================= =====================================================================
+Part                          Contents
+============================= =====================================================================
+RTL                           ``rtl/``, with the SRAM models for simulation in ``sim/``
+testbench                     ``tb/`` and the reference model in ``model/``, twelve bench runs
+constraints                   ``constraints/``, one SDC for each mode (``func``, ``capture``,
+                              ``shift``, ``bist``) over shared clock and interface files, and one
+                              for synthesis and layout
+flow scripts                  ``flow/`` (floorplan, pins, macros, grid, scan, clock tree, ECO,
+                              views) and the own checks in ``scripts/``
+sign-off configuration        ``signoff/``, with the limits, the bump feed points and the pending
+                              list
+documents                     the specification, the interface specification, the floorplan and
+                              clocking plan, the integration notes, the design review and the
+                              run records
+============================= =====================================================================
+
+The hand-off views are built from the routed database and checked against the
+routed netlist.
+
+============================= ======================================= =============================
+View                          Files                                   Built by
+============================= ======================================= =============================
+routed GDS                    ``salu.gds``                            ``make views``
+LEF abstract                  ``salu.lef``                            ``make views``
+Liberty at SS, TT and FF      ``salu_slow.lib``,                      ``make views``
+                              ``salu_typical.lib``,
+                              ``salu_fast.lib``
+netlist                       ``salu.v``                              ``make views``
+SPEF at three corners         ``salu_slow.spef``,                     ``make views``
+                              ``salu_typical.spef``,
+                              ``salu_fast.spef``
+SDC, one for each mode        ``salu_func.sdc``,                      ``make views``
+                              ``salu_capture.sdc``,
+                              ``salu_shift.sdc``,
+                              ``salu_bist.sdc``
+scan chain definitions        ``scan_chains.txt``                     ``make scan``
+BIST simulation record        the BIST run through the TAP with a     ``make bist-netlist``
+                              fault planted in each SRAM in turn
+scan simulation record        the shift through all 16 chains         ``make scan-flush``
+============================= ======================================= =============================
+
+``make views`` writes into ``build/salu/views/``. The format of the chain
+definitions and the limits of each view are described in the
+`Integration notes <integration.rst>`_ (sections Test and Hand-off views).
+
+Tools
+=====
+
+The team's synthesis, layout, simulation and equivalence tools, their versions
+and the step that each of them runs are listed in `Tools <../tools/README.rst>`_.
+The release also uses these open tools:
+
+=============================== ==================================================================
+Tool                            Used for
+=============================== ==================================================================
+OpenROAD-flow-scripts           the layout stages, with its ASAP7 platform
+OpenROAD                        the layout pictures
+KLayout                         the GDS merge and the congestion map
+Verilator                       the testbench, as the sign-off command runs it
+``signoff`` 1.6d                the project's sign-off
+=============================== ==================================================================
+
+The release machine had OpenROAD 26Q2, KLayout 0.30.8 and Verilator 5.046, and
+the OpenROAD-flow-scripts installed at ``$FLOW_HOME``, which carry no version
+number of their own.
+
+Building
+========
+
+The flow needs the installed ``signoff`` command, OpenROAD-flow-scripts at
+``$FLOW_HOME`` with its ASAP7 platform, the tools above, g++ and Python 3 with
+the packages in ``requirements.txt``.
+
+``make signoff`` builds the layout from a clean checkout, runs the whole sign-off,
+and then every own check of what the sign-off command does not measure (the scan
+chains, the shift and BIST simulations and the views among them). Every part runs
+even when an earlier one fails, and the command fails if any part did. ``make
+views`` then rebuilds any view whose inputs changed and checks them all again.
+The other targets are listed in the project's README.
+
+Known limitations
+=================
+
+* A stream of writes whose mask splits a lane group commits at one write every
+  two cycles into one bank, so the issue rate with such masks is 0.5 against the
+  required 1.0 (specification, Throughput). Masks that leave every lane group full
+  or empty issue at the full rate.
+* Scan covers 96.81% of the testable stuck-at faults in the capture cycle
+  (86.80% of all, run 9). The macros' read data and the logic fed only from it
+  are left to BIST, and the TAP and the reset synchronizers are not scanned.
+  No scan coverage target is stated.
+* The sign-off command's bench leaves four of its thirty mutants alive (run 9).
+  Two keep an SRAM pair's clock gate open, which only the own bench build
+  (``make bench``) sees through its probes; the other two differ only within a
+  reset or in the first clock edge after a power-up in scan mode.
+* Global routing ends with 3 tracks over the derated capacity (run 9), single
+  tracks in the row of one M6 strap, with free tracks physically. Detailed
+  routing is clean.
+* March C- with uniform words does not find coupling between bits of one word.
+* Sign-off's IR check passed at each of the eight bump alignments (worst 2.13%,
+  run 9). Like the power, it rests on the SRAMs' assumed power.
+* The kit's SRAMs have a typical-only Liberty view and no layout. Their timing
+  carries a 10% derate, their power is assumed (4 mW for each
+  ``fakeram_256x128``, 1.5 mW for each ``fakeram7_256x32``), and their cells in
+  the GDS are empty. Power, IR drop and every timing figure that involves an SRAM
+  are therefore estimates, and the chip's GDS merge must supply the real memories.
+* The kit has no LVS deck. Sign-off traces the GDS's metal and vias to the cells'
+  pins and extracts no device.
+* The kit's extraction rules hold one model at nominal RC, so the three SPEF files
+  are the same extraction.
+* The gate-level simulations run at zero delay and show connectivity, order,
+  polarity and resets, not timing.
