@@ -9,56 +9,85 @@ whose operands are all uniform once on a 32-bit scalar datapath. It is
 implemented flat as one level, `salu`, on ASAP7 at 1.35 GHz, with scan, March C-
 memory BIST on all 20 SRAMs and an IEEE 1149.1 TAP.
 
-![Layout of salu](doc/layout.png)
+| Placement, SRAMs and power grid | Global routing congestion |
+|---|---|
+| ![Placement of salu](doc/placement.png) | ![Congestion after global routing](doc/congestion.png) |
 
-**Status: SIGNOFF PASS on the current layout, with two own items open.** One
-`make signoff` run on commit 1a09d19 (run 8's layout) ended in SIGNOFF PASS
-with 29 checks passed, the recorded figures among them, and every own check of
-what the command does not measure passed after it. Every mode closes at the
-slow, typical and fast corners, the GDS is DRC- and LVS-clean, the final netlist
-is proved equal to the RTL, and the bench, coverage, mutant, power and IR checks
-pass. Two items stay open in [signoff/pending](signoff/pending): the issue rate
-with masks that split a lane group is 0.5 against 1.0, and scan does not reach
-the gates between the SRAM collars' capture point and the macros. Four mutants
-survive, none of which changes an output (run 8 record). The figures below come
-from run 8 unless a row says otherwise; [runs/](runs/index.rst) has every run.
+The left picture shows the 20 SRAMs (green) along the south edge, the standard
+cells above and between them, and the M3/M6 straps of the grid, without signal
+routing; the right one marks the gcell edges that global routing left over its
+derated capacity (3 tracks). Both are from run 9, the layout of commit
+cf84421.
+
+**Status: SIGNOFF PASS on run 9, with two own items open.** One
+`make signoff SIGNOFF_FLAGS=--record` run from a clean clone of commit cf84421
+(the layout of run 9; later commits change documents only) ended in SIGNOFF
+PASS with 27 checks, including the outline goal, and every own check of what
+the command does not measure passed after it (floorplan, equivalence, clocks, cell mix, scan,
+port buffers, scan flush, unknown outputs, BIST, idle power, views and fault
+coverage; the run ended with exit 0). Every mode
+closes at the slow, typical and fast corners, the GDS is DRC- and LVS-clean,
+the final netlist is proved equal to the RTL, and the IR check passes at every
+alignment of the bump array. Two items stay open in
+[signoff/pending](signoff/pending): the issue rate with masks that split a lane
+group is 0.5 against 1.0, and global routing ends 3 tracks over the derated
+capacity. The figures below come from run 9 unless a row says otherwise;
+[runs/](runs/index.rst) has every run and [tools/](tools/README.rst) the tools.
+`.ci/run` passed 13 of 13 steps on a clean clone of commit cf33646 with an empty
+HOME. Release 1.0 has not been made: the sign-off command's release run has not
+run yet.
+
+## RTL freeze
+
+The RTL of commit a4fc490 (83,204 synthesized cells) is frozen, and the outline
+was fixed then: 58% utilization of its cells and SRAMs gives a die of
+464.13 x 154.71 um (71,806 um2), which the flow takes as given and the limits
+hold as the goal on `die_area_um2`. One RTL change came after the freeze:
+
+| Commit | Change | Reason |
+|---|---|---|
+| 46c67a7 | The SRAM collars' scan bypass captures the macro's pins (enables and address after the BIST multiplexers, the write word after the merge) and feeds the merge and the BIST compare in scan mode | run 8's fault-coverage report: 47,752 stuck-at faults blocked in the collars, so a stuck bit in a BIST multiplexer, the merge or the compare passed scan (design review R14) |
+
+It grew synthesis to 86,556 cells (37,897 um2 with the SRAMs), added no cycle to
+the read path or the operand latency, and keeps the die within the goal.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 740.7 ps | setup +20.8 ps, hold +8.9 ps (sign-off, every mode and corner) | 8 |
-| modes closed | func, capture, shift, bist | slack 84 of 84 items, electrical 25 of 25, clocks 44 of 44 | 8 |
-| issue rate, full masks | 1.0 | 1.000 (bench workload, 1,200 cycles) | bench |
+| core clock at SS, 0.63 V, 100 C | 740.7 ps | setup +24.3 ps, hold +9.0 ps (sign-off, every mode and corner) | 9 |
+| modes closed | func, capture, shift, bist | slack 84 of 84 items, electrical 25 of 25, clocks 44 of 44 | 9 |
+| issue rate, full masks | 1.0 | 1.000 (bench workload) | bench |
 | issue rate, split masks | 1.0 | 0.500 into one bank (open, see the specification) | bench |
 | operand latency | at most 6 cycles | 6 | bench |
-| synthesized cells | about 85,000 | 83,204 (103,436 after layout, 6,216 of them hold buffers) | 8 |
-| utilization at the floorplan | 58% | 58.0% (61.5% after routing) | 8 |
-| outline | 3:1, long side north | 464.1 x 154.7 um die | 8 |
-| pin sides and lane order | as planned | pass (own floorplan check) | 8 |
-| port register skew | within 37 ps of the mean | lane -17.7 to +13.0 ps, sched -9.0 to +4.6, axi -6.3 to +6.7 | 8 |
-| clock slew at typical | at most 60 ps | 26.2 ps | 8 |
-| SLVT share | at most 28% | 4.4% | 8 |
-| scan chains | 16, lengths within 1%, lockups between clocks | 1,687 to 1,688 flops, one lockup latch, 675 of 675 clock gates open with `scan_en` | 8 |
-| scan shift simulation | every chain | 16 of 16 chains flushed on the final netlist, no mismatch in 59,400 bits | 8 |
-| scan fault coverage | none stated | 81.5% of 779,532 stuck-at faults, 91.3% of the testable ones (own fault simulator) | 8 |
-| BIST on the final netlist | March C- on all 20 SRAMs | passes; a stuck cell planted in each SRAM in turn is reported on its own macro alone (21 of 21 cases) | 8 |
-| control outputs after reset | never unknown | none unknown on the RTL or the final netlist (four-state simulation) | 8 |
-| router DRC, LVS, DRC deck | clean | clean | 8 |
-| equivalence, final netlist against RTL | proved | proved (own equivalence step, 24 s; sign-off equiv and rtl pass) | 8 |
-| coverage | 90% lines and branches | 99.2% lines, 93.5% branches | 8 |
-| mutants | 85% of all, 70% of control | 93.3% (28 of 30), 90.0% (18 of 20) | 8 |
-| IR drop | 2.4% at the workload | 2.05% (14.3 mV), bumps 50 um apart alternating VDD and VSS at the worst of eight alignments (estimate) | 8 |
-| power at the workload | none | 222.8 mW, 134.4 mW of it SRAMs at the assumed figures (estimate) | 8 |
-| idle power | standard cells within 15% of full load | 4.77 mW against 89.24 mW, 5.3% (own measurement) | 8 |
+| synthesized cells | about 85,000 | 86,556 (105,903 after layout, 3,081 of them hold buffers) | 9 |
+| outline | 3:1, long side north, at 58% at the freeze | 464.13 x 154.71 um die (71,806 um2, the goal), 58.8% at the floorplan | 9 |
+| pin sides and lane order | as planned | pass (own floorplan check) | 9 |
+| port register skew | within 37 ps of the mean | lane -21.4 to +14.3 ps, sched -11.5 to +13.6, axi -2.4 to +2.2 (SS) | 9 |
+| clock skew and slew | slew at most 60 ps at typical | `clk` skew 43.3 / 38.3 / 34.5 ps, slew 32.8 / 24.3 / 20.3 ps at SS / TT / FF | 9 |
+| SLVT share | at most 28% | 6.7% | 9 |
+| scan chains | 16, lengths within 1%, lockups between clocks | 1,687 to 1,688 flops, one lockup latch | 9 |
+| scan shift simulation | every chain | 16 of 16 chains flushed on the final netlist, no mismatch in 59,400 bits | 9 |
+| scan fault coverage | none stated | 96.81% of the testable stuck-at faults, 86.80% of all 796,324 (own fault simulator) | 9 |
+| BIST on the final netlist | March C- on all 20 SRAMs | passes; a stuck cell planted in each SRAM in turn is reported on its own macro alone (21 of 21 cases) | 9 |
+| control outputs after reset | never unknown | none unknown on the RTL or the final netlist (four-state simulation) | 9 |
+| global routing | no overflow | 3 tracks over the derated capacity (open); router DRC clean | 9 |
+| DRC, LVS | clean | clean (sign-off) | 9 |
+| equivalence, final netlist against RTL | proved | proved (sign-off equiv and rtl, and the own equivalence step) | 9 |
+| coverage | 90% lines and branches | 99.5% lines, 93.9% branches | 9 |
+| mutants | 85% of all, 70% of control | 90% (27 of 30), 95% (19 of 20) | 9 |
+| IR drop | 2.4% at the workload | 2.13% (14.9 mV) on VSS at the worst of eight bump alignments, each judged by sign-off (estimate) | 9 |
+| power at the workload | none | 226.5 mW (estimate, SRAMs at their assumed power) | 9 |
+| idle power | standard cells within 15% of full load | 5.14 mW against 95.38 mW, 5.4% (own measurement) | 9 |
 
-## Proposed RTL freeze
+## Open items
 
-The RTL of commit a4fc490 (unchanged since) is proposed for freeze. It
-synthesizes to 83,204 cells (37,627 um2 with the SRAMs), and 58% utilization of
-cells and SRAMs at the floorplan gives a die of 464.1 x 154.7 um (71,806 um2)
-and a core of 69,151 um2, which can join the limits as the goal on
-`die_area_um2`.
+| Item | Figure | Cause |
+|---|---|---|
+| issue rate with masks that split a lane group | 0.500 into one bank against 1.0 | single-port SRAMs without bit masks need a read and a write for each such write (specification, Throughput) |
+| global routing overflow | 3 tracks over the derated capacity (run 8: 705) | single tracks in the row of one M6 strap, each with free tracks; detailed routing is clean. Three changes (grid straps on M3, placement density and screens, delay cells for hold) took it down from 187 on this netlist |
+| surviving mutants | 3 of 30 in all, 1 of 20 in control | two keep an SRAM pair's clock gate open and are caught by `make bench`'s probes only; one differs only within a reset, one only in the first edge after a power-up in scan mode (run 9 record) |
+| `aclk` against its `clk` partners | +23.3 ps at SS, -8.2 ps at FF | the delay buffers that balance `aclk` scale with the corner more than the wire of the `clk` tree; crossing paths meet timing with 121 hold buffers |
 
 ## Building
 
@@ -70,18 +99,19 @@ and roles are listed in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the landing checks: sign-off of the sources (lock, design, bench, mutants), the flow at full size, the early sign-off of the placed design, the sign-off checks of the layout, equivalence and the own checks below except idle power, views and fault coverage; it ends with a line `N passed, M failed` |
+| `.ci/run` | the landing checks: sign-off of the sources (lock, design, bench, mutants, coverage), the flow at full size with the post-route ECO, the early sign-off of the placed design, the sign-off checks of the layout, equivalence and the own checks below except idle power, views and fault coverage; it ends with a line `N passed, M failed` |
 | `make signoff` | the layout from a clean checkout, the whole sign-off run, then every own check; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make synth` | synthesis into `build/salu/synth/` |
 | `make floorplan`, `make place` | floorplan with pins, macros, taps, grid and scan flops; placement with the scan chains stitched |
-| `make cts`, `make grt`, `make route`, `make final`, `make picture` | clock tree, global routing with a congestion map, detailed routing, fill and GDS, the layout picture |
-| `make views` | the hand-off views (LEF, Liberty and SPEF at three corners, the four mode SDCs, GDS, netlist) in `build/salu/views/`, each checked against the netlist |
+| `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make picture` | clock tree, global routing with a congestion map, detailed routing, the post-route ECO on extracted parasitics (report in `5_4_eco.rpt`), fill and GDS, the layout picture |
+| `make views` | the hand-off views (GDS, netlist, LEF, Liberty and SPEF at three corners, the four mode SDCs) in `build/salu/views/`, each checked against the netlist |
 | `make check` | holds the floorplan and the placed design to the outline, pin, macro and tap targets |
 | `make equiv` | proves the final netlist equal to the RTL |
 | `make clocks`, `make cells`, `make scan`, `make ports` | insertion and skew per clock and port group, utilization and Vt mix, scan chains, lockups and clock-gate test enables (also writes the chain definitions), port buffers |
 | `make scan-flush`, `make xcheck`, `make bist-netlist` | gate-level shift through every chain, unknown control outputs after reset, BIST with planted SRAM faults |
-| `make idle-power`, `make fault-coverage`, `make ir` | idle against full-load power, stuck-at fault coverage of the scan test, the IR estimate at eight bump alignments |
-| `make bench` | the testbench's twelve runs in the simulator |
+| `make idle-power`, `make fault-coverage`, `make ir`, `make ir-alignments` | idle against full-load power, stuck-at fault coverage of the scan test, the IR estimate at eight bump alignments, sign-off's IR check at each of them |
+| `make hold-classes`, `make paths`, `make placement-picture` | hold buffers by path class, the worst setup and hold paths of each mode, the picture of placement, SRAMs and grid |
+| `make bench` | the testbench's twelve runs in the simulator, with the white-box probes that the sign-off bench leaves out |
 
 Each own check has a target that runs it on a bad input from `tests/cases/` and
 must fail (`scan-flush-bad`, `xcheck-bad`, `bist-netlist-bad`,
@@ -98,5 +128,6 @@ redone when the content of its inputs changes.
 - [Interface](doc/interface.rst): ports, timing, register map, what happens when requests meet
 - [Floorplan and clocking plan](doc/plan.rst): outline, SRAM columns, budgets, clock tree, power grid
 - [Integration notes](doc/integration.rst)
+- [Release notes](doc/release_notes.rst)
 - [Design review](doc/design_review.rst): cases that broke the plan, fixes and the tests that cover them
 - [Runs](runs/index.rst): the table of implementation runs and a record of each run that decided something
