@@ -277,3 +277,10 @@ Not done
 
 Global routing keeps 3 tracks over the derated capacity. The ``aclk`` offset
 was analysed but not changed.
+
+The sign-off command's release run (``signoff run --release``) on the same build
+was started after ``make signoff``. When work stopped it had passed size,
+placement, structure, design, grid, crossings, coverage, equiv, lvs, bench,
+macros, rtl, power, parasitics, electrical, slack, corners, ir, routing and
+gatesim, and drc, mutants, the timing audits and the release bars had not
+reported. It gave no verdict, so release 1.0 is not declared.
