@@ -38,3 +38,5 @@ Records:
   run of a layout
 - `Run 9 <r09_final_layout.rst>`_: scan capture at the SRAM pins, M3 straps and density screens
   against the routing bottleneck, HB delay cells for hold, the post-route ECO stage
+- `Run 9, test simulation <r09_test_simulation.rst>`_: BIST with planted SRAM faults, scan
+  flush through every chain and unknown outputs after reset, on the final netlist

@@ -69,6 +69,32 @@ physically. We did not get it to zero, and it stays listed as open.
    run 8:  [INFO GRT-9010] 671 gcell edges exceed the adjusted capacity by 705 tracks
    run 9:  salu route: 3 tracks over the derated capacity, setup slack 6.5 ps
 
+Later trials on the same netlist did not get below 3 tracks. Each ran with four
+threads from the floorplan through detailed routing, except the one with more
+router rounds, which started from the clock tree and stopped after global
+routing:
+
+======================================================== ======== =============== =========
+Trial                                                    Overflow Setup at GRT    DRT
+======================================================== ======== =============== =========
+run 9 as built                                           3        +6.5 ps         0
+M6 straps 0.160 um wide instead of 0.288                 5        +14.8 ps        0
+100 router rounds instead of 30                          3        +6.5 ps         -
+screens at 70% (nominal) instead of 45%                  7        +1.2 ps         0
+screens at 85% (nominal) instead of 45%                  7        +16.3 ps        2
+======================================================== ======== =============== =========
+
+The narrower M6 straps tested whether the via stacks under the M6 strap rows
+limit M4 there. The overflow left the strap row and moved to single edges
+between y = 121 and 127 um, so the stacks alone are not the cause. With 30 or
+100 rounds allowed, the router stopped after six, with free tracks on every
+edge left over, and gave the same result.
+A map of placed cell area in 10 um bins showed that the screens hold their
+bands at 18 to 30% while the rest of the band above the SRAMs sits at 40 to
+64%, so the screens act harder than their nominal 45%. Relaxing them put more
+cells back into the bands and raised the overflow. We keep run 9's settings,
+and the overflow stays open at 3 tracks.
+
 Hold buffers
 ------------
 
