@@ -2,15 +2,15 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and
-saw only the requirements and the plan. Each row below is a case that they worked
-through and that broke the plan, with its fix and the test or run that covers it.
-R1 to R12 come from that review. R13 to R17 come from a second review of the
-fixed plan, and R16 replaces the fix of R6.
+The plan was worked through against the requirements before design work. Each
+row below is a case that broke the plan, with its severity, its fix or the
+reason for none, and the test or run that covers it. R1 to R12 were found in the
+plan as first written, and R13 to R17 in the plan after those fixes. R16
+replaces the fix of R6.
 
-Bench runs are named by their ``+test=`` argument. Where a row names a bench run
-or flow check that has not been written yet, that run is where the test will go.
-Results are kept with the run records, not here.
+Bench runs are named by their ``+test=`` argument, own checks by their ``make``
+target, and implementation runs by their number in the table of runs. Figures
+quoted here name their run, and the run records have the rest.
 
 Review of the plan
 ==================
@@ -53,10 +53,13 @@ Review of the plan
        about -36 ps.
      - serious
      - Each group keeps a copy of the entries' row addresses and only the
-       grants cross the block, on M6/M7. If placed timing still misses, the
-       spare cycle goes into this stage (Floorplan and clocking plan, Timing
+       grants cross the block, on M6/M7. Placed timing of run 1 still missed
+       by 129 ps, so the spare cycle went into this stage and the grants are
+       registered beside the SRAMs (Floorplan and clocking plan, Timing
        budgets).
-     - placed timing at the slow corner, reporting this path
+     - placed timing at the slow corner, reporting this path (-129 ps in run 1,
+       gone from the failing paths in run 2, and WNS +10.9 ps at placement in
+       run 3)
    * - R4
      - From a random start state the flags sit behind a clock gate that opens
        only on a flag write. Nothing writes a flag in reset, so the flags keep
@@ -102,14 +105,16 @@ Review of the plan
      - The buffer depth is derived in the specification, now 16 slots (R13),
        and the cell estimate is raised (Floorplan and clocking plan, Area and
        outline).
-     - the cell count at first synthesis, ``+test=backpressure``
+     - the cell count at first synthesis (run 1), ``+test=backpressure``
    * - R8
      - A 12 um channel less halos leaves rows under 14 um, where the stock tap
        command places nothing, and ASAP7 wants every cell within 30 um of a tap.
      - minor
-     - The floorplan script places taps in the channel rows.
-     - the placed-design floorplan check (CI), ``signoff run --early`` on the
-       placed design
+     - The flow's tap step adds a tap at each end of every row piece that the
+       stock command left without one, the channel rows among them.
+     - ``make check`` on the floorplan and the placed design, and
+       ``signoff run --early`` on the placed design, both in the landing
+       checks
    * - R9
      - The kit's SRAM models OR a write into the old word, so a March C- ``w0``
        after ``w1`` reads back 1.
@@ -117,27 +122,30 @@ Review of the plan
      - Plain-overwrite models of the three SRAM modules, checked against the
        Liberty pin lists, are used in all simulations and named as the
        macros' models for sign-off.
-     - ``+test=bist`` on RTL, the gate-level BIST simulation
+     - ``+test=bist`` on RTL, and ``make bist-netlist`` on the final netlist
+       (run 9, 21 of 21 cases)
    * - R10
      - A chain that ends on the first stage of the BIST start synchronizer fails
        the crossing check after layout.
      - minor
      - The stitcher keeps synchronizer stages in order and never ends a chain on
        a first stage.
-     - the scan check (CI, once chains are stitched)
+     - the sign-off command's crossings check on the routed layout (passed in
+       the release run on the build of run 9). ``make scan`` traces the chains
+       and their lockup latches but does not look for synchronizers.
    * - R11
      - A status read during a core reset can sample bits while they change.
      - minor
      - The specification makes the word undefined, and the next read valid.
-     - ``+test=tap`` (capture during and after a core reset)
+     - ``+test=bist`` (capture during and after a core reset)
    * - R12
      - 12 lanes would need 28 SRAMs.
      - minor
      - ``LANES`` is 16 or 8, both with 20 SRAMs.
      - All runs use 16. No run covers 8 yet.
 
-Second review
-=============
+Review of the fixed plan
+========================
 
 .. list-table::
    :header-rows: 1
@@ -186,9 +194,11 @@ Second review
        the outline is frozen (Floorplan and clocking plan, Power grid and IR
        drop).
      - the IR estimate after the clock tree at eight alignments (3.76% with
-       the first mesh, 1.84% once M8 and M9 were filled, 1.96% with the M3
-       straps of run 9), then sign-off's ir check with pads (1.80% in run 6, 2.05% in run 8 at one
-       alignment, and in run 9 at every one of the eight, worst 2.13% on VSS)
+       the first mesh in run 5, 1.84% once M8 and M9 were filled in run 6,
+       1.96% with the M3 straps of run 9), then sign-off's ir check with pads
+       (1.80% in run 6, 2.05% in run 8 at one alignment, and in run 9 at every
+       one of the eight, worst 2.13% on VSS), all estimates on the SRAMs'
+       assumed power
    * - R17
      - A synchronizer on the release of ``trst_n`` made the TAP ignore the first
        two ``tck`` edges after it.

@@ -292,13 +292,14 @@ Scan port
 =========
 
 In a scan test ``scan_mode`` is held high. While ``scan_en`` is high each chain
-shifts one bit on each edge of ``clk`` and ``aclk``, which the tester supplies in
-phase at 10 ns, from ``scan_in[i]`` to ``scan_out[i]``. Capture is at speed with
-``scan_en`` low. There are 16 chains, with lengths within 1% of each other. The
-TAP flops and the reset synchronizers are not on a chain. The RTL ties
-``scan_out`` low, and the chains exist only in the netlist after stitching. Their
-definitions come with the hand-off views. What the SRAM collars do in scan mode is
-given in the specification (Scan).
+shifts one bit on each edge of ``clk`` and ``aclk``, which the tester supplies
+in phase at 10 ns, from ``scan_in[i]`` to ``scan_out[i]``. Capture is at speed
+with ``scan_en`` low. There are 16 chains, with lengths within 1% of each other
+(1,687 or 1,688 flops in run 9, with one lockup latch between ``clk`` and
+``aclk``). The TAP flops and the reset synchronizers are not on a chain. The RTL
+ties ``scan_out`` low, and the chains exist only in the netlist after stitching.
+Their definitions come with the hand-off views. What the SRAM collars do in scan
+mode is given in the specification (Scan).
 
 Resets at the ports
 ===================

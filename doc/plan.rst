@@ -49,8 +49,8 @@ scalar datapath                                  6,500
 SRAM collars with scan capture, BIST, TAP        9,100
 AXI port and counters                            2,000
 buffering added by synthesis (about 15%)         12,600
-total                                            about 97,000      83,204
-total after the collar change (commit 46c67a7)                     86,556
+total                                            about 97,000      83,204 (run 3)
+total after the collar change (commit 46c67a7)                     86,556 (run 9)
 ================================================ ================= ==========================
 
 The result buffer has 16 slots of about 540 bits instead of the nine that an
@@ -59,20 +59,22 @@ SRAM collars add 2,176 flops with their read-data multiplexers, about 4,400 cell
 If synthesis had to keep every register, the total would grow by about 5% to
 102,000, still below the 110,000 cells up to which one level can be signed off.
 ``LANES`` = 8 was the fallback for a count above that. Synthesis came in well
-below the estimate, and the block keeps 16 lanes.
+below the estimate, and the block keeps 16 lanes. After layout the block has
+105,903 standard cells without fill, 3,081 of them hold buffers (run 9).
 
 The one RTL change after the freeze moved the collars' scan capture to the macro
 pins (specification, Scan). It added 3,352 cells and took the area with the
-SRAMs from 37,627 to 37,897 um2. The functional read path keeps its one
-multiplexer and gains no cycle, and the merge's old-word term gains an AND with
-``scan_mode`` on its select only.
+SRAMs from 37,627 um2 (run 3) to 37,897 um2 (run 9). The functional read path
+keeps its one multiplexer and gains no cycle, and the merge's old-word term
+gains an AND with ``scan_mode`` on its select only.
 
-About 25,000 of the cells are flops, mostly 1,692-bit collector entries (four),
-540-bit result slots (16) and the 1,536-bit dispatch and port registers. As scan
-flops (0.36 um2 each) they take about 9,100 um2, and the other 72,000 cells at an
-average of 0.085 um2 take about 6,100 um2. With 15,200 um2 of cells the core
-needs (15,200 + 23,876) / 0.58 = 67,400 um2, and a 3:1 rectangle of that area is
-450 x 150 um.
+About 25,000 of the cells are flops (the scan chains of run 9 hold about
+27,000), mostly 1,692-bit collector entries (four), 540-bit result slots (16)
+and the 1,536-bit dispatch and port registers. As scan flops (0.36 um2 each)
+they take about 9,100 um2, and the other 72,000 cells at an average of 0.085 um2
+take about 6,100 um2. With 15,200 um2 of cells the core needs
+(15,200 + 23,876) / 0.58 = 67,400 um2, and a 3:1 rectangle of that area is
+450 x 150 um. Sign-off puts the cell area of run 9 at 18,675 um2.
 
 The outline was fixed from the netlist of the RTL freeze and is given to the flow
 as it stands. With the flops counted at their scan size, its cells and SRAMs
@@ -80,7 +82,8 @@ take about 40,100 um2. At 58% that needs a core of 459.81 x 150.39 um
 (69,151 um2), whose height is a whole number of 0.27 um rows. With the core
 2.16 um (eight rows) inside the die all round, the die is 464.13 x 154.71 um, or
 71,806 um2, and the sign-off limits hold the die area to at most that. The
-collar change raised the area by less than 1% and left the outline alone.
+collar change raised the area by less than 1% and left the outline alone, and
+the floorplan of run 9 is at 58.8% utilization.
 
 Macro placement
 ===============
@@ -132,13 +135,14 @@ would be 86% full, which is too dense to route. The collar cells in a channel
 
 Rows beside a macro are shorter than 14 um in the channels, and the stock tap
 command leaves such rows empty. ASAP7 wants each cell within 30 um of a tap, so
-the floorplan script places taps in the channel rows itself.
+the flow's tap step adds a tap at each end of every row piece that the stock
+command left without one.
 
 Cells have about 42,500 um2 to go in: the band (28,800 um2), the channels
 (8,100 um2) and the centre column below the band (5,600 um2). At 15,200 um2 that
 is 36% on average, and about 42% in the band, which holds most of the flops. In
-the layout the cells take 45% of the free area, which sets the placement density
-(Placement and routing).
+the layout of run 9 the cells take 45% of the free area, which sets the
+placement density (Placement and routing).
 
 With ``LANES`` = 8 the vector macros are ``fakeram_256x64`` (42 um tall) and the
 outline is derived again from that synthesis.
@@ -179,8 +183,14 @@ The arbitrate path is the tightest. Its requests leave the collector entries, ar
 granted at the centre, and the grants cross to the farthest group (about 200 um
 across to group 0's west pair and 105 um down its channel to the address pins at
 the south end). Each group keeps a copy of the entries' row addresses
-beside the address pins, so only the grants travel. If placed timing misses this
-path, the spare cycle that the six-cycle limit leaves goes into this stage.
+beside the address pins, so only the grants travel. The spare cycle that the
+six-cycle limit leaves was kept for this stage in case placed timing missed the
+path. Placement of run 1 missed it by 129 ps, so the spare cycle went here. The
+grants are registered in each lane group and the uniform bank, and the
+address is decoded from them and sampled one cycle later (specification, Issue
+and operand collection). The path left the list of failing paths in run 2. The
+edges in the table below are those of the plan, and from the SRAM address on
+the built pipeline runs one cycle later.
 
 .. list-table::
    :header-rows: 1
@@ -274,10 +284,22 @@ Core clock tree
 
 ``clk`` enters at the middle of the south edge. The tree reaches the SRAM clock
 pins along the south edge, where the ``S`` and ``FS`` macros have them, and climbs
-about 100 um into the band for the registers. The plan put the register tree's
-insertion delay at about 280 ps (150 ps of trunk to the farthest group, 30 ps of
-gate and 100 ps below it). The routed tree of run 9, in functional mode, is
-longer than that:
+about 100 um into the band for the registers. The clock gates written in the RTL
+stay high in the tree. Each SRAM pair's gate is placed between the pair's clock
+pins at the south end of its channel, so that the 50 fF of the two pins hang on a
+short wire.
+
+The tree is built from BUFx12f alone, with the SRAM clock pins taken off it
+while it is built. Two BUFx4f buffers go between each SRAM pair's gate and its
+registers (four where the registers lie within 80 um of the gate), so that the
+tree starts the gate early. After the tree, the SRAM pins are hung back on their
+gate through a BUFx12f, and BUFx2 delay cells go in front of that buffer until
+the pair leads the register mean by about 60 ps at SS on the placement estimate.
+Timing is then repaired against the built tree.
+
+The plan put the register tree's insertion delay at about 280 ps (150 ps of
+trunk to the farthest group, 30 ps of gate and 100 ps below it). The routed tree
+of run 9, in functional mode, is longer than that:
 
 ========== ======== ================ ========= ===============
 Clock      Corner   Mean insertion   Skew      Max clock slew
@@ -303,8 +325,9 @@ by 49 to 59 ps at SS and 30 to 40 ps at FF, and the uniform SRAMs' by 70 to
 
 The registers on port paths (lane port and result registers along the north
 edge, the scheduler port on the west, AXI on the east) must arrive within 37 ps
-(5% of the period) of their mean clock arrival. They are balanced as one
-level of the tree. In run 9 each group fits the window at SS:
+(5% of the period) of their mean clock arrival. The tree balances them with the
+other registers of their clock, and ``make clocks`` holds each group to the
+window. In run 9 each group fits the window at SS:
 
 =========== ======================= ======
 Port group  Spread about its mean   Width
@@ -320,38 +343,55 @@ Clock gates
 The idle limit allows standard-cell power with clocks running and nothing issued
 of at most 15% of full load. Gates at the leaves would stop the flops but leave
 the buffers above them toggling. We place the gates high in the tree instead,
-one for each region and function:
+one for each region and function. The RTL has these 27:
 
 ============================================= ====== =================================================
 Gate                                          Count  Opens when
 ============================================= ====== =================================================
-collector entries of a group                  4      an entry is written or read
+collector entries of a group                  4      the allocation queue or an entry holds an
+                                                     instruction
 dispatch and port register slice of a group   4      an instruction is in the select or detect stage
-result path of a group (slots, merge)         4      a result arrives or a slot commits
+result path of a group (slots, merge)         4      a lane result arrives, a slot loads or commits
 SRAM pair with its collars                    10     either SRAM is accessed, BIST runs, or in scan
+allocation queue                              1      the queue's head register loads
+result slot control                           1      a slot is allocated or a result arrives
 flags                                         1      a flag is written, a BIST starts, or in reset
 scalar datapath                               1      a uniform instruction is in flight
-BIST controller                               1      BIST runs
-counters                                      1      a counter event or an AXI write
+BIST controller                               1      a BIST start is requested or BIST runs
 ============================================= ====== =================================================
 
-Gate enables come from flops a cycle ahead, because a gate high in the
-tree sees the clock about 100 ps before its flops. Each domain's synchronized
-reset opens every gate in its domain, so a synchronous reset sees clock edges.
-With ``scan_en`` high the gates pass the clock.
+Each of these gates is also open while its domain's synchronized reset is
+asserted, so a synchronous reset sees clock edges. With ``scan_en`` high the gates pass the
+clock. Synthesis infers further gates for register enables of 32 bits or more
+(the counters among them), and the scan swap ties their test enable to
+``scan_en`` as well (run 7).
 
-An idle block then clocks only the trunk above the gates, the 26 gate cells and a
+A gate high in the tree sees the clock about 100 ps before its flops, so its
+enable must settle that much earlier. Most enables are decoded from registers.
+The result path's gates also open on ``lane_res_valid`` straight from its pin,
+and the scalar datapath's gate opens on the detect stage's decision, which is the
+third worst setup path of run 9 (+23.9 ps at SS, with the gate's 53 ps setup).
+
+An idle block then clocks only the trunk above the gates, the gate cells and a
 few hundred control flops. As an estimate at the typical corner, that is about
 1 mW next to about 70 mW of cell power at full load, and with about 2 mW of
 leakage the idle power is near 4% of full load. Gates at the leaves would leave
 about 40% of the tree (some 10 mW) running, which with leakage exceeds 15%.
+``make idle-power`` measured 5.14 mW against 95.38 mW at full load in run 9,
+or 5.4%.
 
 ``aclk``, ``tck`` and scan
 --------------------------
 
 ``aclk`` enters on the east edge and clocks about 200 flops of the AXI port. Its
 tree is balanced to the ``clk`` tree at the registers that cross between the two,
-so the crossings are timed as ordinary single-cycle paths of 740.7 ps.
+so the crossings are timed as ordinary single-cycle paths of 740.7 ps. After the
+tree is built, BUFx2 delay cells go behind the ``aclk`` port until the ``aclk``
+registers arrive no more than 8 ps ahead of the mean of their ``clk`` partners
+at SS on the placement estimate. In run 9 that took 17 cells and left ``aclk`` +2.3 ps off
+its 147 partners there. After routing it sits +23.3 ps off at SS and -8.2 ps at
+FF, because the delay cells scale with the corner more than the wire of the
+``clk`` tree does, and 121 hold buffers pad the crossing paths.
 
 ``tck`` has a small tree for the TAP near the east edge. The TAP flops are
 reset by ``trst_n`` and are not on a scan chain, and the BIST start and done bits
@@ -361,20 +401,24 @@ In scan shift the tester drives ``clk`` and ``aclk`` in phase at 10 ns. The 16
 chains are stitched in placement order after global placement, kept within one
 gate's subtree where the order allows, and a lockup latch sits wherever a chain
 passes between ``clk`` and ``aclk``. Shift hold across subtrees is left to the
-flow's hold repair. No chain ends on the first stage of a synchronizer.
+flow's hold repair, which spent 226 buffers on it in run 9. No chain ends on the
+first stage of a synchronizer. In run 9 the chains hold 1,687 or 1,688 flops
+each, with one lockup latch.
 
 Power grid and IR drop
 ======================
 
 The grid has M1/M2 rails along the cell rows, vertical M3 straps over the cells,
 horizontal M6 straps over cells and SRAMs, and a full M8/M9 mesh that takes the
-supply from the chip's bumps. The SRAM supply pins are M4 bars across each
-macro, and every SRAM has its own grid of M5 straps that joins the bars to M6.
-Signals stay on M1 to M7.
+supply from the chip's bumps. The M9 straps are the block's supply pins. The
+SRAM supply pins are M4 bars across each macro, and every SRAM has its own grid
+of M5 straps (0.12 um every 5.4 um for each rail) that joins the bars to M6.
+Signals are routed on M2 to M7.
 
 The M3 straps come in VDD/VSS pairs of 0.162 um every 5.4 um. They join the
 rails through M2-M3 vias, and they reach M6 through via stacks only where the
-two cross. In run 8 the vertical straps were on M5, and joining them to the
+two cross. The M6 straps are pairs of 0.288 um every 5.4 um. In run 8 the
+vertical straps were on M5, and joining them to the
 rails needed a via stack at every row. The M4 pads of those stacks cut M4's
 horizontal tracks in every strap column, and those columns became the
 bottleneck of the traffic between the groups and the centre. They hold 16% of
@@ -392,7 +436,9 @@ the block leaves of the limit.
 The workload's power is about 140 mW (an estimate). The SRAMs take 70 mW at the
 assumed 4 mW for each ``fakeram_256x128`` and 1.5 mW for each
 ``fakeram7_256x32``, and the cells about 70 mW. That is 2.1 W/mm2 over the
-outline and 200 mA on each rail.
+outline and 200 mA on each rail. Sign-off's power check put the workload at
+226.5 mW in run 9, also an estimate because it takes the SRAMs at their assumed
+power (in run 8, 134.4 mW of its 222.8 mW were the SRAMs).
 
 The bumps
 ---------
@@ -431,7 +477,8 @@ for eight offsets of a VDD bump from the die's lower left corner (x in 0, 25, 50
 and 75 um, y in 0 and 25 um). Together these cover all alignments on a 25 um
 step, because a shift of 50 um in y equals one of 50 um in x with the rails
 swapped. The first mesh, 1.6 um straps every 12.8 um for each rail, read 3.76% at
-the worst offset on the routed layout.
+the worst offset on the routed layout of run 5, and the filled mesh 1.84% in
+run 6.
 
 ========================================= ================= =================
 IR drop                                   Run 8 (M5 straps) Run 9 (M3 straps)
@@ -448,18 +495,19 @@ into ``signoff/bumps.toml``). ``make ir-alignments`` runs it at each of the eigh
 offsets, each run on its own, and ``signoff/bumps.toml`` holds the offset that
 sign-off found worst, so that every whole sign-off run judges that one. In run 9
 all eight pass, and the estimate read up to 0.2 points low and ranked the
-offsets differently, which is why the choice follows sign-off's figures.
+offsets differently, which is why the choice follows sign-off's figures. Every
+drop figure here rests on the SRAMs' assumed power and is an estimate.
 
 Placement and routing
 =====================
 
-The cells take 45% of the free area, so global placement aims at a density of
-50% (60% up to run 8), which spreads them evenly over the band above the SRAMs.
-Every group's traffic to the centre (grants, detector results, broadcast and
-results) crosses the inner part of groups 1 and 2, above the SRAMs.
-While global placement runs, two density screens hold the cells there to 45%.
-Each covers the 60% of the group column next to the centre, from the SRAM tops
-at 86.2 um to the top of the core:
+The cells take 45% of the free area (run 9), so global placement aims at a
+density of 50% (60% up to run 8), which spreads them evenly over the band above
+the SRAMs. Every group's traffic to the centre (grants, detector results,
+broadcast and results) crosses the inner part of groups 1 and 2, above the
+SRAMs. While global placement runs, two density screens hold the cells there to
+45%. Each covers the 60% of the group column next to the centre, from the SRAM
+tops at 86.2 um to the top of the core:
 
 ======== ================== ================
 Screen   x (um)             y (um)
@@ -475,10 +523,10 @@ Hold repair may use the HB delay cells (``HB1xp67`` to ``HB4xp67``), which pad a
 path with one cell instead of a string of small buffers. The layout carried
 6,216 hold buffers in run 8 and 3,081 in run 9.
 
-Global routing left 705 tracks over the derated capacity in run 8 and 3 in
-run 9. The three are single tracks, at (194, 124) um and two other spots, and
-each of those edges has free tracks physically. The router reported no
-violations in either run.
+Global routing left 705 tracks over the derated capacity in run 8 and 3 in run
+9. The three are single tracks in the row of the M6 strap at y = 127 um (x =
+104, 191 and 229 um), and each of those edges has free tracks physically. The
+router reported no violations in either run.
 
 After detailed routing, the post-route ECO (``make eco``) repairs setup, hold and
 the electrical limits on extracted parasitics at SS and FF, and routes only the
@@ -502,8 +550,8 @@ records give the results:
 
 * the first full-size synthesis, for the cell count and area, which fixed the
   outline at RTL freeze (runs 1 to 3)
-* the floorplan check in CI, for utilization, keep-outs, pin sides, macro
-  orientation and routing layers
+* the floorplan check (``make check``, also in CI), for utilization, keep-outs,
+  pin sides, macro orientation and routing layers (run 9)
 * placed timing at the slow corner, for the arbitrate path and the
   ``lane_op_ready`` hold (runs 1 to 3)
 * the clock tree, for insertion delay, the early SRAM clock and the port

@@ -255,7 +255,9 @@ commit that meets its read fall in distinct banks, and every write mask leaves
 each lane group full or empty. A mask that splits a group halves the commit rate
 of that bank, and a sustained stream of such writes to one bank runs at one
 instruction every two cycles. This falls short of the requirement of one
-instruction a cycle and is listed as a miss.
+instruction a cycle and is listed as a miss. In the sign-off run of run 9 the
+bench's masks run measured 1.0 instruction a cycle with group-aligned masks and
+0.5 with masks that split a group.
 
 Control and status port
 =======================
