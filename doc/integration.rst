@@ -203,7 +203,7 @@ sharing their column evenly. A slice starts with ``lane_op_mask[l]`` and
 M5 and M7, so each layer has a pin every 0.371 um. The shared pins are, west to
 east, ``lane_op_valid``, ``lane_op_ready``, ``lane_op_code[0]`` to ``[7]`` and
 ``lane_res_valid``. For example, lane 0 runs from x 2.27 to 26.19 um and lane 8
-from 268.96 to 292.88 um (run 8).
+from 268.96 to 292.88 um (run 9).
 
 Power
 =====
@@ -213,8 +213,8 @@ Grid and bumps
 
 The block's grid ends in a full M8/M9 mesh and is fed straight from the chip's
 bumps. Both layers carry 2 um straps every 3 um, VDD and VSS alternating, M8
-horizontal and M9 vertical. The M9 straps are the ``VDD`` and ``VSS`` pins of the
-LEF view. Signals stay on M1 to M7.
+horizontal and M9 vertical. Together they are the ``VDD`` and ``VSS`` pins of the
+LEF view. Signals are routed on M2 to M7.
 
 The grid is designed for a bump array at 50 um pitch in which neighbouring bumps
 alternate between VDD and VSS. Each bump is modelled as a 16 um pad that touches
@@ -231,10 +231,9 @@ First VDD bump, x (um)      y (um)
 
 A shift of 50 um in y equals one of 50 um in x with the rails swapped, so the
 eight cover every alignment on a 25 um step. ``make ir`` runs the estimate at all
-eight after the clock tree. The sign-off configuration judges the worst of them
-only, with its bumps written by ``scripts/bump_sources``, and the other seven
-rest on the estimate and the margin to the limit. ``make ir-alignments`` runs the
-sign-off IR check at each of the eight. A chip whose array differs in pitch,
+eight after the clock tree. ``make ir-alignments`` runs the sign-off IR check at
+each of the eight, and a whole sign-off run judges the worst of them, with its
+bumps written by ``scripts/bump_sources``. A chip whose array differs in pitch,
 pattern or pad, or sits off the 25 um step, needs the IR check of the block run
 again with its own bump positions.
 
@@ -306,7 +305,7 @@ reset synchronizers are on no chain. The shift settings in the table are those
 of the gate-level shift simulation that checks every chain.
 
 A load or unload takes as many shift cycles as the longest chain has flops, 1,688
-on the layout of run 8, which is 16.9 us at 10 ns.
+on the layout of run 9, which is 16.9 us at 10 ns.
 
 SRAM collars in scan
 --------------------
@@ -328,7 +327,7 @@ Scan chain definitions
 ``make scan`` traces the 16 chains on the routed layout and writes their
 definitions to ``scan_chains.txt``. Chain ``i`` runs from ``scan_in[i]`` to
 ``scan_out[i]``. Their lengths differ by at most 1%, 1,687 or 1,688 flops on the
-layout of run 8, and one of them passes from ``clk`` to ``aclk`` through a lockup latch. The file
+layout of run 9, and one of them passes from ``clk`` to ``aclk`` through a lockup latch. The file
 is plain text in which a line starting with ``#`` is a comment. Its header
 explains the columns and lists each chain's clocks and lockup latches, for example
 ``chain 15: clk flops 1 to 1600, lockup latch scan_lockup_0 on clk after flop
@@ -416,8 +415,9 @@ View                             File                    Contents
 ================================ ======================= ==================================================
 GDS                              ``salu.gds``            the routed block merged with the kit's cell layouts
 LEF                              ``salu.lef``            abstract of 464.13 x 154.71 um with the signal pins on
-                                                         M4 to M7, the M9 straps as ``VDD`` and ``VSS`` pins,
-                                                         and obstructions over the whole outline
+                                                         M4 to M7 at their edges, the M8 and M9 straps as
+                                                         ``VDD`` and ``VSS`` pins, and obstructions on M1 to
+                                                         M7 over the whole outline
 Liberty                          ``salu_slow.lib``,      timing views of the block at SS (0.63 V, 100 C),
                                  ``salu_typical.lib``,   TT (0.70 V, 25 C) and FF (0.77 V, 0 C), each with
                                  ``salu_fast.lib``       one cell ``salu`` in a library of the file's name
@@ -433,15 +433,20 @@ SDC                              ``salu_func.sdc``,      constraints for the fun
 scan chain definitions           ``scan_chains.txt``     the 16 chains as described under Test
 BIST and scan simulation records                         the gate-level BIST run with a fault planted in each
                                                          SRAM in turn, and the shift through all 16 chains
+                                                         (runs record "Run 9: BIST and scan simulation of
+                                                         the final netlist")
 ================================ ======================= ==================================================
 
 The SRAM cells in the GDS are empty, because the kit's ``fakeram_256x128`` and
 ``fakeram7_256x32`` come without a layout. The chip's GDS merge must supply the
 layouts of the real memories.
 
-The LEF obstructs every layer from M1 to M9 (and the Vt implant layers) over the
-whole outline, so the chip routes nothing across the block. The chip's bumps
-connect to the ``VDD`` and ``VSS`` straps on M9.
+The LEF obstructs every signal layer from M1 to M7 (and the Vt implant layers)
+over the whole outline, so the chip routes no signal across the block. M8 and M9
+hold the block's mesh, which the LEF gives as the ``VDD`` and ``VSS`` pins, and
+the chip's bumps land on the M9 straps. ``make views`` checks that every signal
+pin touches its edge (lanes north, scheduler west, AXI, TAP, scan, ``aclk``,
+``aresetn``, ``tck`` and ``trst_n`` east, ``clk`` and ``rst_n`` south).
 
 The Liberty views are written from the functional mode with the clocks
 propagated through the built tree. The driving cells of the inputs are left out,
@@ -469,11 +474,22 @@ with a 10% derate, so figures that involve the SRAMs are estimates.
 Open items
 ==========
 
-The sign-off configuration keeps its open items in its pending list
-(``signoff/pending``). At this release there are two. A stream of writes whose
-mask splits a lane group issues at one instruction every two cycles into one
-bank, against one a cycle (specification, Throughput). Scan does not reach some
-gates of the SRAM collars, which lowers the scan fault coverage, and no coverage
-target is stated. Whether the
-delivered block is signed off, and against which targets, is stated in the
-project's README and in the release notes.
+The sign-off configuration keeps its open items in its pending list. At this
+release it holds two, and two more items are known:
+
+======================================== ============================================= ===============================================
+Item                                     Figure (run 9)                                What it means for integration
+======================================== ============================================= ===============================================
+issue rate with masks that split a lane  0.5 instruction a cycle into one bank,        such a stream is held back by ``sched_ready``
+group                                    against 1.0                                   to half the rate (specification, Throughput)
+global routing overflow                  3 tracks over the derated capacity, router    none, the routed layout is DRC clean
+                                         DRC clean
+``aclk`` against its ``clk`` partners    +23.3 ps at SS, -8.2 ps at FF                 included in the views and signed off, the chip
+                                                                                       must keep its own ``aclk`` to ``clk`` offset
+                                                                                       within the crossings' slack (see ``aclk`` at
+                                                                                       its pin)
+surviving mutants                        3 of 30, and 1 of 20 in control logic         none, a test gap only (runs record of run 9)
+======================================== ============================================= ===============================================
+
+Whether the delivered block is signed off, and against which targets, is stated
+in the project's README and in the release notes.
