@@ -38,7 +38,7 @@ $(CELL_MODELS): scripts/cell_models $(SIM_MODELS)
 	@mkdir -p $(@D)
 	scripts/cell_models $(FLOW_HOME)/platforms/asap7/verilog/stdcell $@ $(SIM_MODELS)
 
-.PHONY: synth floorplan place cts grt route eco final picture check ir clocks cells scan ports fault-coverage checks-cases signoff FORCE
+.PHONY: synth floorplan place cts grt route eco final picture check ir clocks cells scan ports fault-coverage checks-cases signoff release FORCE
 synth: $(NETLIST)
 floorplan: $(RESULTS)/2_floorplan.def
 place: $(RESULTS)/3_place.def
@@ -257,3 +257,8 @@ signoff: $(RESULTS)/6_final.gds $(BUILD)/layout.png
 		$(MAKE) --no-print-directory $$target || { echo "=== $$target FAIL"; status=1; }; \
 	done; \
 	exit $$status
+
+# The release bars on the build that make signoff left. Every open item in signoff/pending
+# fails them, so the verdict lists what stands between the block and a clean release.
+release: $(RESULTS)/6_final.gds
+	signoff run signoff/salu.toml -j $(SIGNOFF_THREADS) --out build/signoff/release --release
