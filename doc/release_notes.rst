@@ -16,17 +16,19 @@ Release run
 =================================== ==========================================================
 Item                                Value
 =================================== ==========================================================
-commit                              cf84421 (the layout; later commits change documents only)
-run                                 run 9 (runs record, Run 9)
-sign-off verdict                    SIGNOFF PASS, 27 checks, from a clean clone
+commit                              d55a906 (later commits change documents only)
+layout                              run 9, rebuilt from a clean clone with the same results
+sign-off verdict                    SIGNOFF PASS, 27 checks, with every own check passed
+release bars                        SIGNOFF PASS, 28 checks
 worst setup and hold slack          setup +24.3 ps, hold +9.0 ps
 scan fault and test coverage        96.81% of testable faults, 86.80% of all
 =================================== ==========================================================
 
-These figures come from ``make signoff`` with an empty build folder. The
-sign-off command's release run (``signoff run --release``) on that build has not
-been made yet, so release 1.0 is not declared. The clock insertion delays, the
-``aclk`` offset, power and IR drop of the layout are given in the
+These figures come from ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone
+with an empty build folder, followed by ``make release`` on the same build (runs
+record, Release 1.0). The block is not signed off at the throughput target for
+write masks that split a lane group (see Known limitations). The clock insertion
+delays, the ``aclk`` offset, power and IR drop of the layout are given in the
 `Integration notes <integration.rst>`_.
 
 Contents
@@ -72,6 +74,8 @@ scan chain definitions        ``scan_chains.txt``                     ``make sca
 BIST simulation record        the BIST run through the TAP with a     ``make bist-netlist``
                               fault planted in each SRAM in turn
 scan simulation record        the shift through all 16 chains         ``make scan-flush``
+simulation results            runs record, Run 9: BIST and scan       ``make signoff``
+                              simulation of the final netlist
 ============================= ======================================= =============================
 
 ``make views`` writes into ``build/salu/views/``. The format of the chain
@@ -119,18 +123,24 @@ Known limitations
 * A stream of writes whose mask splits a lane group commits at one write every
   two cycles into one bank, so the issue rate with such masks is 0.5 against the
   required 1.0 (specification, Throughput). Masks that leave every lane group full
-  or empty issue at the full rate.
+  or empty issue at the full rate. The block is not signed off at the throughput
+  target for split masks.
 * Scan covers 96.81% of the testable stuck-at faults in the capture cycle
   (86.80% of all, run 9). The macros' read data and the logic fed only from it
   are left to BIST, and the TAP and the reset synchronizers are not scanned.
   No scan coverage target is stated.
-* The sign-off command's bench leaves four of its thirty mutants alive (run 9).
-  Two keep an SRAM pair's clock gate open, which only the own bench build
-  (``make bench``) sees through its probes; the other two differ only within a
-  reset or in the first clock edge after a power-up in scan mode.
+* The sign-off command's bench leaves three of the thirty mutants of the whole
+  design and one of the twenty in control logic alive (run 9). Two keep an SRAM
+  pair's clock gate open, which only the own bench build (``make bench``) sees
+  through its probes. The other two differ only within a reset or in the first
+  clock edge after a power-up in scan mode.
 * Global routing ends with 3 tracks over the derated capacity (run 9), single
   tracks in the row of one M6 strap, with free tracks physically. Detailed
   routing is clean.
+* ``aclk`` arrives +23.3 ps after the mean of its ``clk`` partners at SS and
+  8.2 ps before it at FF (run 9). The crossing paths are signed off with that
+  offset, so the chip must keep any offset of its own between the two pins
+  within their slack.
 * March C- with uniform words does not find coupling between bits of one word.
 * Sign-off's IR check passed at each of the eight bump alignments (worst 2.13%,
   run 9). Like the power, it rests on the SRAMs' assumed power.

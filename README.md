@@ -19,23 +19,43 @@ routing; the right one marks the gcell edges that global routing left over its
 derated capacity (3 tracks). Both are from run 9, the layout of commit
 cf84421.
 
-**Status: SIGNOFF PASS on run 9, with two own items open.** One
-`make signoff SIGNOFF_FLAGS=--record` run from a clean clone of commit cf84421
-(the layout of run 9; later commits change documents only) ended in SIGNOFF
-PASS with 27 checks, including the outline goal, and every own check of what
-the command does not measure passed after it (floorplan, equivalence, clocks, cell mix, scan,
-port buffers, scan flush, unknown outputs, BIST, idle power, views and fault
-coverage; the run ended with exit 0). Every mode
-closes at the slow, typical and fast corners, the GDS is DRC- and LVS-clean,
-the final netlist is proved equal to the RTL, and the IR check passes at every
-alignment of the bump array. Two items stay open in
+**Status: release 1.0, commit d55a906. SIGNOFF PASS, with the release bars,
+but not signed off at the throughput target for masks that split a lane group.**
+One `make signoff SIGNOFF_FLAGS=--record` run from a clean clone of commit
+d55a906, with an empty build folder and HOME, rebuilt the layout of run 9 and
+ended in SIGNOFF PASS with 27 checks, including the outline goal. Every own
+check of what the command does not measure passed after it (floorplan,
+equivalence, clocks, cell mix, scan, port buffers, scan flush, unknown outputs,
+BIST, idle power, views and fault coverage; exit 0). `make release` then ran the
+sign-off command's release bars on the same build: SIGNOFF PASS with 28 checks.
+Every mode closes at the slow, typical and fast corners, the GDS is DRC- and
+LVS-clean, the final netlist is proved equal to the RTL, and the IR check
+passes at every alignment of the bump array. Two own items stay open in
 [signoff/pending](signoff/pending): the issue rate with masks that split a lane
-group is 0.5 against 1.0, and global routing ends 3 tracks over the derated
-capacity. The figures below come from run 9 unless a row says otherwise;
-[runs/](runs/index.rst) has every run and [tools/](tools/README.rst) the tools.
-`.ci/run` passed 13 of 13 steps on a clean clone of commit cf33646 with an empty
-HOME. Release 1.0 has not been made: the sign-off command's release run has not
-run yet.
+group is 0.5 against the required 1.0, and global routing ends 3 tracks over
+the derated capacity. The figures below come from run 9, whose layout the
+release rebuilt exactly; [runs/](runs/index.rst) has every run and
+[tools/](tools/README.rst) the tools.
+
+## Release 1.0
+
+| Item | Value |
+|---|---|
+| commit | d55a906 (later commits change documents only) |
+| build | clean clone, empty build folder and HOME, `make signoff SIGNOFF_FLAGS=--record` then `make release` ([record](runs/release_1_0.rst)) |
+| layout | run 9 ([record](runs/r09_final_layout.rst)), rebuilt with the same results |
+| sign-off | SIGNOFF PASS, 27 checks; release bars SIGNOFF PASS, 28 checks |
+| own checks | all passed |
+| hand-off views | `make views`: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, one SDC per mode, 12 of 12 checks passed; scan chain definitions from `make scan`; BIST and scan simulation results in the [test simulation record](runs/r09_test_simulation.rst) |
+| not signed off at | the throughput target with masks that split a lane group: 0.5 instruction a cycle into one bank against 1.0 |
+| open | global routing 3 tracks over the derated capacity (router DRC clean); `aclk` +23.3 ps (SS) and -8.2 ps (FF) off its `clk` partners; 3 of 30 mutants and 1 of 20 in control survive |
+
+Closed at this release: every mode's timing at all three corners, port budgets
+and skew, clock slew, electrical limits, DRC, LVS, equivalence, IR drop at all
+eight bump alignments, the outline goal, pin sides and lane order, the Vt mix,
+idle power, the scan chains, the scan flush, BIST on all 20 SRAMs, the
+unknown-output check, coverage and mutant scores. The
+[release notes](doc/release_notes.rst) list the known limitations.
 
 ## RTL freeze
 
