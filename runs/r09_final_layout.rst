@@ -71,8 +71,8 @@ physically. We did not get it to zero, and it stays listed as open.
 
 Later trials on the same netlist did not get below 3 tracks. Each ran with four
 threads from the floorplan through detailed routing, except the one with more
-router rounds, which started from the clock tree and stopped after global
-routing:
+router rounds and the two with layer ranges, which started from the clock tree
+and stopped after global routing:
 
 ======================================================== ======== =============== =========
 Trial                                                    Overflow Setup at GRT    DRT
@@ -82,6 +82,8 @@ M6 straps 0.160 um wide instead of 0.288                 5        +14.8 ps      
 100 router rounds instead of 30                          3        +6.5 ps         -
 screens at 70% (nominal) instead of 45%                  7        +1.2 ps         0
 screens at 85% (nominal) instead of 45%                  7        +16.3 ps        2
+3,830 nets over 40 um long held to M4 to M7              8        -3.3 ps         -
+the same nets held to M5 to M7                           50       +1.5 ps         -
 ======================================================== ======== =============== =========
 
 The narrower M6 straps tested whether the via stacks under the M6 strap rows
@@ -92,8 +94,13 @@ edge left over, and gave the same result.
 A map of placed cell area in 10 um bins showed that the screens hold their
 bands at 18 to 30% while the rest of the band above the SRAMs sits at 40 to
 64%, so the screens act harder than their nominal 45%. Relaxing them put more
-cells back into the bands and raised the overflow. We keep run 9's settings,
-and the overflow stays open at 3 tracks.
+cells back into the bands and raised the overflow. The nets at the three edges
+of run 9 run along one or two cell rows (y = 126.6 to 127.2 um): result slot and
+detector registers of groups 0 and 1 and the repair buffers on their way to the
+centre, placed in line with their sinks. Holding the long nets to the upper
+layers added
+vias through the crowded rows and raised the overflow. We keep run 9's
+settings, and the overflow stays open at 3 tracks.
 
 Hold buffers
 ------------
