@@ -99,8 +99,7 @@ of run 9 run along one or two cell rows (y = 126.6 to 127.2 um): result slot and
 detector registers of groups 0 and 1 and the repair buffers on their way to the
 centre, placed in line with their sinks. Holding the long nets to the upper
 layers, so that they pass over those rows, raised the overflow instead. We keep
-run 9's
-settings, and the overflow stays open at 3 tracks.
+run 9's settings, and the overflow stays open at 3 tracks.
 
 Hold buffers
 ------------
