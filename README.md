@@ -36,7 +36,7 @@ group is 0.5 against the required 1.0, and global routing ends 3 tracks over
 the derated capacity. The figures below come from run 9, whose layout the
 release rebuilt exactly; [runs/](runs/index.rst) has every run and
 [tools/](tools/README.rst) the tools. `.ci/run` passed 13 of 13 steps on a
-clean clone of commit d55a906 with an empty HOME, in 31 minutes at its default
+clean clone of commit d55a906 with an empty HOME, in 30 minutes at its default
 of 14 threads.
 
 ## Release 1.0
