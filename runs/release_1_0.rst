@@ -28,12 +28,12 @@ passed after it (exit 0). The recorded figures equal those of run 9, so
    PASS  goals        2 of 2 items passed, 0 s
    SIGNOFF PASS salu: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-The own checks on the same build:
+The own checks on the same build passed. The equivalence step (``make equiv``)
+proved the final netlist equal to the RTL in 36 s, and the others printed:
 
 .. code-block:: text
 
    13 passed, 0 failed                                      (make check)
-   eqcheck exit 0 after 36 s                                (make equiv)
    clock report: pass                                       (make clocks)
    PASS SLVT share 6.7%, limit 28%                          (make cells)
    PASS scan chains: 0 faults                               (make scan)
