@@ -1,0 +1,144 @@
+Run 10: where the last global-routing overflow comes from
+==========================================================
+
+Run 9 left global routing 3 tracks over the derated capacity, one track on each
+of three gcell edges, and detailed routing was clean. Run 10 is a set of trials
+on run 9's synthesized netlist, each taken through the make flow to global
+routing with one or two settings changed on make's command line, to find where
+that overflow comes from and what removes it. No trial went to sign-off, and
+run 9's settings stay in the flow.
+
+Where the traffic runs
+----------------------
+
+We counted the horizontal wires (M2, M4 and M6) that the global router's
+guides take across two vertical lines, at x = 191 um (between group 1 and the
+centre column) and at x = 234 um (the middle of the centre column), in bands
+4 um tall over the cells above the SRAMs:
+
+============ ========================== ==========================
+y (um)       wires across x = 191 um    wires across x = 234 um
+============ ========================== ==========================
+84 to 116    37 to 85 a band            27 to 62 a band
+116 to 120   47                         54
+120 to 124   109                        119
+124 to 128   134                        129
+128 to 132   138                        112
+132 to 136   101                        82
+136 to 152   49 to 74 a band            27 to 66 a band
+============ ========================== ==========================
+
+Between y = 121 and 130 um most gcell rows carry 7 to 9 wires on M4 and 5 or 6
+on M6 across these lines, which is all of their derated capacity (about 9 on M4
+and 6.7 on M6). Of the 52 edges left over by the trials below that
+changed only the grid, the placer's target or the router (1 to 4 and 15 to 30),
+45 lay in that band.
+
+The band is the path of the detector. The 512 registers that hold each group's
+AND and OR of both sources (``detect_and`` and ``detect_or``) all sit between
+y = 119 and 131 um, in every group, and 651 of the 781 cells of the logic that
+combines them sit between y = 120 and 128 um in the centre column. The nets
+between them, and the repair buffers on the longer ones, run straight along the
+band, and about 400 nets cross x = 191 um within those 13 um of height. Inside the band, the rows of the M6 straps (a VDD and
+a VSS strap of 0.288 um side by side every 5.4 um, at y = 121.4 and 126.7 to
+127.4 um) give 10 to 12 horizontal tracks to an edge against 20 to 24 in the
+other rows, and two of run 9's three edges were in such a row.
+
+Trials
+------
+
+The figures are the tracks over the derated capacity and the worst setup slack
+at the slow corner after global routing, with its repairs. The IR figure is
+the own estimate after the clock tree, at the worst of eight alignments of the
+bump array (``make ir``; run 9 read 1.96% there and 2.13% in sign-off's check,
+against the limit of 2.4% at the workload). The placer's target is the share of
+routing capacity that its routing estimate aims at (1.0 in run 9); below it,
+the placer swells cells in crowded bins.
+
+===== ================================================================ ========= ======== =========
+Trial Change from run 9                                                Overflow  Setup ps IR est.
+===== ================================================================ ========= ======== =========
+-     none (run 9)                                                     3         +6.5     1.96%
+1     VDD and VSS straps of M3 and M6 half a pitch apart               4         +9.7     -
+2     placer target 0.85                                               4         +3.7     -
+3     placer target 0.9                                                2         +12.1    -
+4     placer target 0.75                                               1         +9.8     -
+5     target 0.85, cells in crowded bins swell up to 8 times           16        +11.8    -
+6     target 0.8, swell up to 8 times                                  3         +12.3    -
+7     screen of 20% across the centre column, y = 116 to 134 um        20        +17.2    -
+8     as 7, 20 um wider on each side                                   12        +15.1    -
+9     detector registers of each source held to a band of the die      96        -8.0     -
+      (y = 104 to 117 and 131 to 144 um)
+10    as 9, y = 98 to 112 and 134 to 148 um                            119       -13.5    -
+11    combine logic of each source held to a 30 x 6 um box in the      29        +14.7    -
+      centre (y = 104 and 138 um)
+12    as 11, 40 x 14 um boxes                                          15        +15.4    -
+13    as 11, 50 x 16 um boxes                                          5         +2.3     -
+14    as 12, boxes kept through the flow                               10        +16.6    -
+15    global routing without timing weights (run 9's tree)             3         -47.6    -
+16    M6 strap pairs every 10.8 um                                     3         +12.1    -
+17    16 and 3                                                         2         +17.9    -
+18    single M6 straps, VDD and VSS in turn every 5.4 um (each rail    2         +17.3    -
+      every 10.8 um), and 3
+19    16 and 4                                                         0         +11.6    -
+20    18 with 4 in place of 3                                          0         +18.3    2.73%
+21    M6 pairs split into single straps 2.7 um apart, and 4            7         +7.0     1.98%
+22    single M6 straps of 0.160 um, VDD and VSS in turn every 2.7 um,  2         +8.8     2.24%
+      and 4
+23    20 with M3 straps of 0.306 um (0.162 in run 9)                   1         +13.1    2.09%
+24    20 with M3 strap pairs every 2.7 um                              2         +2.4     1.99%
+25    20 with M6 straps of 0.416 um                                    1         +0.6     2.36%
+26    20 with M7 straps every 6.4 um for each rail                     1         +9.4     2.24%
+27    run 9's grid with one strap of each M6 pair left out, VDD and    5         +16.7    2.17%
+      VSS in turn, for y = 110 to 140 um
+28    27 and 4                                                         3         +2.1     2.21%
+29    27 for y = 100 to 146 um, and 4                                  1         +20.9    2.34%
+30    27 over the whole core but the pairs at the south and north      8         +11.0    2.34%
+      edges, and 4
+===== ================================================================ ========= ======== =========
+
+Trial 3 gave the same layout at 4 and at 8 threads. Trial 20 went on through
+detailed routing, the ECO and the final report: the router finished with no
+violation, and the final report read setup +36.3 ps and hold +20.6 ps at the
+slow corner and hold +9.9 ps at the fast one. Trial 23, taken on in the same
+way, ended detailed routing with 104 violations on M2 and M3 (shorts and
+end-of-line spacing beside the wider straps). A last attempt cut the capacity of
+run 9's three edges and routed the nets through them again; the router kept
+their routes and only counted the edges against the lower capacity.
+
+What the trials show
+--------------------
+
+Moving cells does not spread the traffic. Screens push the cells out of the
+band, and the overflow follows them into group 2 or into the channels between
+the SRAMs (7, 8). Regions for the detector registers or their combine logic
+empty their area of every other cell, so the rest packs to 70% and the SRAM
+channels overflow (9, 10), or the nets crowd the edges of the boxes (11 to 14).
+Letting the placer swell cells in crowded bins changes little (5, 6), because
+the crowding comes from nets that pass through, not from the cells there. A
+lower placer target alone gave 1 to 4 tracks.
+
+Horizontal capacity in the band helps, and it competes with the IR limit for
+M6. Halving the M6 straps with a placer target of 0.75 took the overflow to zero
+twice (19, 20), but each rail then meets an M3 strap every 10.8 um instead of
+5.4 um, and the IR estimate rose from 1.96% to 2.73%, over the limit. Every way
+of winning that conductance back left 1 or 2 tracks: wider M3 straps (23, which
+the detailed router could not finish beside), twice as many M3 straps (24),
+wider M6 straps (25) or twice as many M7 straps (26). Halving M6 only in part of
+the die (27 to 30) gave 1 to 8 tracks with estimates of 2.17 to 2.34%, too near
+the limit, since sign-off read 0.17 points more than the estimate in run 9.
+Trials that differ only a little moved by a few tracks either way, so a single
+figure between 0 and 4 says little about a setting.
+
+With the frozen RTL and outline, the detector's convergence on the centre fills
+the band's horizontal tracks, and the grid cannot give up M6 there without
+breaking the IR limit. Run 9's grid keeps the IR margin (2.13% at sign-off
+against 2.4%), and its 3 tracks over the derated capacity stay open, with the
+detailed router clean.
+
+Not done
+--------
+
+Every trial stopped at global routing except 20 and 23, and none went to
+sign-off. The IR figures are the own estimate, not sign-off's. No trial was
+repeated with other placement seeds. The flow still builds run 9.
