@@ -526,7 +526,12 @@ path with one cell instead of a string of small buffers. The layout carried
 Global routing left 705 tracks over the derated capacity in run 8 and 3 in run
 9. The three are single tracks in the row of the M6 strap at y = 127 um (x =
 104, 191 and 229 um), and each of those edges has free tracks physically. The
-router reported no violations in either run.
+router reported no violations in either run. They lie in the band (y = 118 to
+132 um) along which the detector registers of every group and the logic that
+combines them in the centre are placed, so the detector's nets all run there
+and fill M4 and M6. The only trials that removed the overflow left out half of
+the M6 straps, which took the IR estimate over its limit, so the grid keeps its
+M6 straps (run 10).
 
 After detailed routing, the post-route ECO (``make eco``) repairs setup, hold and
 the electrical limits on extracted parasitics at SS and FF, and routes only the
