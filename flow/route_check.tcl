@@ -10,6 +10,11 @@ if {[file exists $report]} {
   set in [open $report]
   foreach {- over} [regexp -all -inline {congestion:(\d+)} [read $in]] { incr overflow $over }
   close $in
+} else {
+  # The router writes the report only when some edge is over its capacity.
+  set out [open $report w]
+  puts $out "# no gcell edge over its derated capacity"
+  close $out
 }
 
 # Detailed routing starts only where setup is nearly met, because it will not make up a larger
