@@ -530,8 +530,8 @@ router reported no violations in either run. They lie in the band (y = 118 to
 132 um) along which the detector registers of every group and the logic that
 combines them in the centre are placed, so the detector's nets all run there
 and fill M4 and M6. The only trials that removed the overflow left out half of
-the M6 straps, which took the IR estimate over its limit, so the grid keeps its
-M6 straps (run 10).
+the M6 straps, and the one taken to sign-off failed the IR limit (2.81%), so
+the grid keeps its M6 straps (run 10).
 
 After detailed routing, the post-route ECO (``make eco``) repairs setup, hold and
 the electrical limits on extracted parasitics at SS and FF, and routes only the

@@ -95,14 +95,27 @@ Trial Change from run 9                                                Overflow 
 29    27 for y = 100 to 146 um, and 4                                  1         +20.9    2.34%
 30    27 over the whole core but the pairs at the south and north      8         +11.0    2.34%
       edges, and 4
+31    20 with M3 straps of 0.234 um                                    2         +14.9    2.35%
+32    31 with M7 straps every 6.4 um for each rail                     0         +5.6     2.10%
+33    26 with M3 strap pairs every 2.7 um                              4         +14.4    1.73%
+34    20 with M7 straps every 3.2 um for each rail                     0         +0.8     2.13%
+35    20 with M7 straps of 1.0 um every 6.4 um for each rail           2         +17.9    2.48%
+36    34 with M3 strap pairs every 2.7 um                              2         +2.3     1.58%
+37    34 with the M6 pairs kept south of y = 86 um (over the SRAMs)    1         +17.9    2.03%
+38    37 with the pair at the north edge kept too                      1         +7.3     2.10%
 ===== ================================================================ ========= ======== =========
 
 Trial 3 gave the same layout at 4 and at 8 threads. Trial 20 went on through
 detailed routing, the ECO and the final report: the router finished with no
 violation, and the final report read setup +36.3 ps and hold +20.6 ps at the
-slow corner and hold +9.9 ps at the fast one. Trial 23, taken on in the same
-way, ended detailed routing with 104 violations on M2 and M3 (shorts and
-end-of-line spacing beside the wider straps). A last attempt cut the capacity of
+slow corner and hold +9.9 ps at the fast one. Trials 23 and 32, taken on in the
+same way, ended detailed routing with 104 and 2 violations on M2 and M3 (shorts
+and end-of-line spacing beside the wider M3 straps). Trial 34 routed clean
+(final report: setup +17.5 ps and hold +23.8 ps at the slow corner, hold
++8.6 ps at the fast one), and sign-off's ir check then read 2.68% on VDD with
+the first VDD bump at (0, 0) um and 2.81% at (75, 25) um, both over the limit,
+at a register in the channel between two SRAMs at the south edge (125.7,
+2.4 um), where the estimate had read 2.13%. A last attempt cut the capacity of
 run 9's three edges and routed the nets through them again; the router kept
 their routes and only counted the edges against the lower capacity.
 
@@ -125,8 +138,12 @@ twice (19, 20), but each rail then meets an M3 strap every 10.8 um instead of
 of winning that conductance back left 1 or 2 tracks: wider M3 straps (23, which
 the detailed router could not finish beside), twice as many M3 straps (24),
 wider M6 straps (25) or twice as many M7 straps (26). Halving M6 only in part of
-the die (27 to 30) gave 1 to 8 tracks with estimates of 2.17 to 2.34%, too near
-the limit, since sign-off read 0.17 points more than the estimate in run 9.
+the die (27 to 30, 37, 38) gave 1 to 8 tracks. The two layouts with no overflow
+and an estimate near 2.1% (32, 34) failed otherwise: 32 in detailed routing, and
+34 at sign-off's ir check with 2.81%, 0.68 points over its estimate (run 9:
+0.17 points). The estimate therefore cannot rank these grids, and a grid with
+half the M6 straps over the SRAM channels fails the limit even with four times
+the M7 straps.
 Trials that differ only a little moved by a few tracks either way, so a single
 figure between 0 and 4 says little about a setting.
 
@@ -139,6 +156,7 @@ detailed router clean.
 Not done
 --------
 
-Every trial stopped at global routing except 20 and 23, and none went to
-sign-off. The IR figures are the own estimate, not sign-off's. No trial was
-repeated with other placement seeds. The flow still builds run 9.
+Every trial stopped at global routing except 20, 23, 32 and 34, and only 34 went
+to a sign-off check (ir, at two of the eight bump alignments). The other IR
+figures are the own estimate. No trial was repeated with other placement seeds.
+The flow still builds run 9.
