@@ -38,7 +38,7 @@ Records:
   run of a layout
 - `Run 9 <r09_final_layout.rst>`_: scan capture at the SRAM pins, M3 straps and density screens
   against the routing bottleneck, HB delay cells for hold, the post-route ECO stage
-- `Run 10 <r10_overflow_trials.rst>`_: 38 trials on run 9's netlist against the last global-routing
+- `Run 10 <r10_overflow_trials.rst>`_: 41 trials on run 9's netlist against the last global-routing
   overflow, which sits where the detector's nets converge; run 9's settings stay
 - `Release 1.0 <release_1_0.rst>`_: run 9's layout rebuilt from a clean clone of d55a906,
   sign-off and the release bars

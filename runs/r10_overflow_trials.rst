@@ -103,6 +103,10 @@ Trial Change from run 9                                                Overflow 
 36    34 with M3 strap pairs every 2.7 um                              2         +2.3     1.58%
 37    34 with the M6 pairs kept south of y = 86 um (over the SRAMs)    1         +17.9    2.03%
 38    37 with the pair at the north edge kept too                      1         +7.3     2.10%
+39    34 with the M6 pairs kept over the SRAMs, single straps north    1         +17.9    2.03%
+      of them (y above 86 um)
+40    39 with no M6 strap between y = 120 and 130 um                   2         +20.0    2.28%
+41    39 with no M6 strap between y = 124 and 130 um                   3         +17.9    2.33%
 ===== ================================================================ ========= ======== =========
 
 Trial 3 gave the same layout at 4 and at 8 threads. Trial 20 went on through
@@ -115,7 +119,11 @@ and end-of-line spacing beside the wider M3 straps). Trial 34 routed clean
 +8.6 ps at the fast one), and sign-off's ir check then read 2.68% on VDD with
 the first VDD bump at (0, 0) um and 2.81% at (75, 25) um, both over the limit,
 at a register in the channel between two SRAMs at the south edge (125.7,
-2.4 um), where the estimate had read 2.13%. A last attempt cut the capacity of
+2.4 um), where the estimate had read 2.13%. Trial 39 keeps the pairs over the
+SRAMs and their channels. It routed clean (final report: setup +24.6 ps and
+hold +29.1 ps at the slow corner, hold +10.0 ps at the fast one), and sign-off's
+ir check read 1.61% (VDD) and 1.36% (VSS) at (0, 0) um and 1.90% and 1.27% at
+(75, 25) um, both passing and below run 9's 2.13%. A last attempt cut the capacity of
 run 9's three edges and routed the nets through them again; the router kept
 their routes and only counted the edges against the lower capacity.
 
@@ -143,20 +151,24 @@ and an estimate near 2.1% (32, 34) failed otherwise: 32 in detailed routing, and
 34 at sign-off's ir check with 2.81%, 0.68 points over its estimate (run 9:
 0.17 points). The estimate therefore cannot rank these grids, and a grid with
 half the M6 straps over the SRAM channels fails the limit even with four times
-the M7 straps.
+the M7 straps. With the pairs kept over the SRAMs (39), the same grid passed
+sign-off's check at both alignments tried with more margin than run 9, and left
+one track. Taking more M6 out of the band's middle (40, 41) did not remove it.
 Trials that differ only a little moved by a few tracks either way, so a single
 figure between 0 and 4 says little about a setting.
 
 With the frozen RTL and outline, the detector's convergence on the centre fills
-the band's horizontal tracks, and the grid cannot give up M6 there without
-breaking the IR limit. Run 9's grid keeps the IR margin (2.13% at sign-off
-against 2.4%), and its 3 tracks over the derated capacity stay open, with the
-detailed router clean.
+the band's horizontal tracks. No trial removed the overflow with a grid that
+keeps the IR limit. Trial 39's grid is the best found (1 track, more IR margin
+and setup slack than run 9), but it was judged at two bump alignments only and
+not by a whole sign-off run, so the flow keeps run 9's grid for now, and its 3
+tracks over the derated capacity stay open, with the detailed router clean.
 
 Not done
 --------
 
-Every trial stopped at global routing except 20, 23, 32 and 34, and only 34 went
-to a sign-off check (ir, at two of the eight bump alignments). The other IR
-figures are the own estimate. No trial was repeated with other placement seeds.
-The flow still builds run 9.
+Every trial stopped at global routing except 20, 23, 32, 34 and 39, and only 34
+and 39 went to a sign-off check (ir, at two of the eight bump alignments). The
+other IR figures are the own estimate. No trial was repeated with other
+placement seeds. Trial 39's grid, with the other six alignments and a whole
+sign-off run, is the next step. The flow still builds run 9.
