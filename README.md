@@ -36,8 +36,10 @@ group is 0.5 against the required 1.0, and global routing ends 3 tracks over
 the derated capacity. The figures below come from run 9, whose layout the
 release rebuilt exactly; [runs/](runs/index.rst) has every run and
 [tools/](tools/README.rst) the tools. `.ci/run` passed 13 of 13 steps on a
-clean clone of commit d55a906 with an empty HOME, in 30 minutes at its default
-of 14 threads.
+clean clone of commit 1b46ce0 with an empty HOME, in 34 minutes at 8 threads
+(`CI_THREADS=8`); later commits change documents only. The flow of that commit
+still builds run 9's layout (3 tracks over the derated capacity, setup +20.5 ps
+in the flow's final report).
 
 ## Release 1.0
 
