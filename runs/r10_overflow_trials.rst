@@ -39,10 +39,11 @@ AND and OR of both sources (``detect_and`` and ``detect_or``) all sit between
 y = 119 and 131 um, in every group, and 651 of the 781 cells of the logic that
 combines them sit between y = 120 and 128 um in the centre column. The nets
 between them, and the repair buffers on the longer ones, run straight along the
-band, and about 400 nets cross x = 191 um within those 13 um of height. Inside the band, the rows of the M6 straps (a VDD and
-a VSS strap of 0.288 um side by side every 5.4 um, at y = 121.4 and 126.7 to
-127.4 um) give 10 to 12 horizontal tracks to an edge against 20 to 24 in the
-other rows, and two of run 9's three edges were in such a row.
+band, and about 400 nets cross x = 191 um within those 13 um of height. Inside
+the band, the rows of the M6 straps (a VDD and a VSS strap of 0.288 um side by
+side every 5.4 um, at y = 121.4 and 126.7 to 127.4 um) give 10 to 12 horizontal
+tracks to an edge against 20 to 24 in the other rows, and two of run 9's three
+edges were in such a row.
 
 Trials
 ------
@@ -123,9 +124,25 @@ at a register in the channel between two SRAMs at the south edge (125.7,
 SRAMs and their channels. It routed clean (final report: setup +24.6 ps and
 hold +29.1 ps at the slow corner, hold +10.0 ps at the fast one), and sign-off's
 ir check read 1.61% (VDD) and 1.36% (VSS) at (0, 0) um and 1.90% and 1.27% at
-(75, 25) um, both passing and below run 9's 2.13%. A last attempt cut the capacity of
-run 9's three edges and routed the nets through them again; the router kept
-their routes and only counted the edges against the lower capacity.
+(75, 25) um, both passing and below run 9's 2.13%. A last attempt cut the
+capacity of run 9's three edges and routed the nets through them again; the
+router kept their routes and only counted the edges against the lower capacity.
+
+Placement draws
+---------------
+
+The placer's random seed (1 in every run so far) moves these figures more than
+most settings do. Three more draws of run 9's settings and of trial 39's:
+
+============================== ======= ======= ======= =======
+Tracks over derated capacity   Seed 1  Seed 2  Seed 3  Seed 4
+============================== ======= ======= ======= =======
+run 9's settings               3       10      24      -
+trial 39's settings            1       5       5       12
+============================== ======= ======= ======= =======
+
+So run 9's 3 tracks were a good draw, and trial 39's grid and placer target
+about halve the overflow over these draws without removing it.
 
 What the trials show
 --------------------
@@ -154,21 +171,23 @@ half the M6 straps over the SRAM channels fails the limit even with four times
 the M7 straps. With the pairs kept over the SRAMs (39), the same grid passed
 sign-off's check at both alignments tried with more margin than run 9, and left
 one track. Taking more M6 out of the band's middle (40, 41) did not remove it.
-Trials that differ only a little moved by a few tracks either way, so a single
+Trials that differ only a little moved by a few tracks either way, and other
+placement seeds moved the same settings by up to 21 tracks (above), so a single
 figure between 0 and 4 says little about a setting.
 
 With the frozen RTL and outline, the detector's convergence on the centre fills
 the band's horizontal tracks. No trial removed the overflow with a grid that
-keeps the IR limit. Trial 39's grid is the best found (1 track, more IR margin
-and setup slack than run 9), but it was judged at two bump alignments only and
-not by a whole sign-off run, so the flow keeps run 9's grid for now, and its 3
-tracks over the derated capacity stay open, with the detailed router clean.
+keeps the IR limit. Trial 39's grid is the best found (1 track with seed 1,
+about half of run 9's overflow over four draws, and more IR margin and setup
+slack than run 9), but it was judged at two bump alignments only and not by a
+whole sign-off run, so the flow keeps run 9's grid for now, and its 3 tracks
+over the derated capacity stay open, with the detailed router clean.
 
 Not done
 --------
 
 Every trial stopped at global routing except 20, 23, 32, 34 and 39, and only 34
 and 39 went to a sign-off check (ir, at two of the eight bump alignments). The
-other IR figures are the own estimate. No trial was repeated with other
-placement seeds. Trial 39's grid, with the other six alignments and a whole
+other IR figures are the own estimate. Only run 9's settings and trial 39's were
+drawn with other seeds. Trial 39's grid, with the other six alignments and a whole
 sign-off run, is the next step. The flow still builds run 9.
