@@ -122,11 +122,21 @@ the first VDD bump at (0, 0) um and 2.81% at (75, 25) um, both over the limit,
 at a register in the channel between two SRAMs at the south edge (125.7,
 2.4 um), where the estimate had read 2.13%. Trial 39 keeps the pairs over the
 SRAMs and their channels. It routed clean (final report: setup +24.6 ps and
-hold +29.1 ps at the slow corner, hold +10.0 ps at the fast one), and sign-off's
-ir check read 1.61% (VDD) and 1.36% (VSS) at (0, 0) um and 1.90% and 1.27% at
-(75, 25) um, both passing and below run 9's 2.13%. A last attempt cut the
-capacity of run 9's three edges and routed the nets through them again; the
-router kept their routes and only counted the edges against the lower capacity.
+hold +29.1 ps at the slow corner, hold +10.0 ps at the fast one), and three
+partial sign-off runs on its routed build passed:
+
+================================ ============================ ==========================
+Sign-off check                   Trial 39                     Run 9
+================================ ============================ ==========================
+slack, every mode and corner     84 of 84, setup +30.9 ps,    84 of 84, setup +24.3 ps,
+                                 hold +9.8 ps                 hold +9.0 ps
+electrical                       25 of 25                     25 of 25
+ir, worst of eight alignments    1.90% on VDD at (75, 25) um  2.13% on VSS at (0, 0) um
+================================ ============================ ==========================
+
+A last attempt cut the capacity of run 9's three edges and routed the nets
+through them again; the router kept their routes and only counted the edges
+against the lower capacity.
 
 Placement draws
 ---------------
@@ -169,25 +179,26 @@ and an estimate near 2.1% (32, 34) failed otherwise: 32 in detailed routing, and
 0.17 points). The estimate therefore cannot rank these grids, and a grid with
 half the M6 straps over the SRAM channels fails the limit even with four times
 the M7 straps. With the pairs kept over the SRAMs (39), the same grid passed
-sign-off's check at both alignments tried with more margin than run 9, and left
-one track. Taking more M6 out of the band's middle (40, 41) did not remove it.
+sign-off's ir check at all eight alignments with more margin than run 9, and
+left one track. Taking more M6 out of the band's middle (40, 41) did not remove it.
 Trials that differ only a little moved by a few tracks either way, and other
 placement seeds moved the same settings by up to 21 tracks (above), so a single
 figure between 0 and 4 says little about a setting.
 
 With the frozen RTL and outline, the detector's convergence on the centre fills
 the band's horizontal tracks. No trial removed the overflow with a grid that
-keeps the IR limit. Trial 39's grid is the best found (1 track with seed 1,
+keeps the IR limit. Trial 39's grid is the best found: 1 track with seed 1,
 about half of run 9's overflow over four draws, and more IR margin and setup
-slack than run 9), but it was judged at two bump alignments only and not by a
-whole sign-off run, so the flow keeps run 9's grid for now, and its 3 tracks
-over the derated capacity stay open, with the detailed router clean.
+slack than run 9 in sign-off's own checks. It has not had a whole sign-off run
+(DRC, LVS, equivalence, gate-level runs and the rest), so the flow keeps run 9's
+grid for now, and its 3 tracks over the derated capacity stay open, with the
+detailed router clean.
 
 Not done
 --------
 
-Every trial stopped at global routing except 20, 23, 32, 34 and 39, and only 34
-and 39 went to a sign-off check (ir, at two of the eight bump alignments). The
-other IR figures are the own estimate. Only run 9's settings and trial 39's were
-drawn with other seeds. Trial 39's grid, with the other six alignments and a whole
-sign-off run, is the next step. The flow still builds run 9.
+Every trial stopped at global routing except 20, 23, 32, 34 and 39. Only 34 (ir
+at two alignments) and 39 (ir at all eight, slack and electrical) went to
+sign-off checks, and the other IR figures are the own estimate. Only run 9's
+settings and trial 39's were drawn with other seeds. Trial 39's grid in the
+flow, with a whole sign-off run, is the next step. The flow still builds run 9.

@@ -109,7 +109,7 @@ the read path or the operand latency, and keeps the die within the goal.
 | Item | Figure | Cause |
 |---|---|---|
 | issue rate with masks that split a lane group | 0.500 into one bank against 1.0 | single-port SRAMs without bit masks need a read and a write for each such write (specification, Throughput) |
-| global routing overflow | 3 tracks over the derated capacity (run 8: 705) | single tracks in the band where the detector registers of every group and their combine logic in the centre sit, so that the detector's nets fill M4 and M6 there; each edge has free tracks and detailed routing is clean. Three changes (grid straps on M3, placement density and screens, delay cells for hold) took it down from 187 on this netlist; of 41 later trials, the four that reached 0 all had half of the M6 straps, and the one taken to sign-off's ir check read 2.81% against the 2.4% limit. Other placement seeds of run 9's settings give 10 and 24 tracks ([run 10](runs/r10_overflow_trials.rst)) |
+| global routing overflow | 3 tracks over the derated capacity (run 8: 705) | single tracks in the band where the detector registers of every group and their combine logic in the centre sit, so that the detector's nets fill M4 and M6 there; each edge has free tracks and detailed routing is clean. Three changes (grid straps on M3, placement density and screens, delay cells for hold) took it down from 187 on this netlist; of 41 later trials, the four that reached 0 all had half of the M6 straps, and the one taken to sign-off's ir check read 2.81% against the 2.4% limit. The best grid that keeps the limit (M6 pairs over the SRAMs only, denser M7) leaves 1 track and passes sign-off's ir, slack and electrical checks, but has had no whole sign-off run. Other placement seeds of run 9's settings give 10 and 24 tracks ([run 10](runs/r10_overflow_trials.rst)) |
 | surviving mutants | 3 of 30 in all, 1 of 20 in control | two keep an SRAM pair's clock gate open and are caught by `make bench`'s probes only; one differs only within a reset, one only in the first edge after a power-up in scan mode (run 9 record) |
 | `aclk` against its `clk` partners | +23.3 ps at SS, -8.2 ps at FF | the delay buffers that balance `aclk` scale with the corner more than the wire of the `clk` tree; crossing paths meet timing with 121 hold buffers |
 
