@@ -110,7 +110,10 @@ Trial Change from run 9                                                Overflow 
 41    39 with no M6 strap between y = 124 and 130 um                   3         +17.9    2.33%
 ===== ================================================================ ========= ======== =========
 
-Trial 3 gave the same layout at 4 and at 8 threads. Trial 20 went on through
+Where a trial left out one strap of each M6 pair (27 to 30, 37 to 41), an M6
+obstruction over that strap stood while the grid was built and was removed
+after it; the first pair inside the range lost its lower strap, the next its
+upper one, and so on. Trial 3 gave the same layout at 4 and at 8 threads. Trial 20 went on through
 detailed routing, the ECO and the final report: the router finished with no
 violation, and the final report read setup +36.3 ps and hold +20.6 ps at the
 slow corner and hold +9.9 ps at the fast one. Trials 23 and 32, taken on in the
