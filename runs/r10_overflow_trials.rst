@@ -5,8 +5,9 @@ Run 9 left global routing 3 tracks over the derated capacity, one track on each
 of three gcell edges, and detailed routing was clean. Run 10 is a set of trials
 on run 9's synthesized netlist, each taken through the make flow to global
 routing with one or two settings changed on make's command line, to find where
-that overflow comes from and what removes it. No trial went to sign-off, and
-run 9's settings stay in the flow.
+that overflow comes from and what removes it. Two trials went on to some of
+sign-off's checks, none to a whole sign-off run, and run 9's settings stay in
+the flow.
 
 Where the traffic runs
 ----------------------
@@ -30,11 +31,11 @@ y (um)       wires across x = 191 um    wires across x = 234 um
 
 Between y = 121 and 130 um most gcell rows carry 7 to 9 wires on M4 and 5 or 6
 on M6 across these lines, which is all of their derated capacity (about 9 on M4
-and 6.7 on M6). Of the 52 edges left over by the trials below that
-changed only the grid, the placer's target or the router (1 to 4 and 15 to 30),
-45 lay in that band.
+and 6.7 on M6). Of the 52 edges left over by the trials below that changed
+only the grid, the placer's target or the router (1 to 4 and 15 to 30), 45 lay
+in that band.
 
-The band is the path of the detector. The 512 registers that hold each group's
+The band is the path of the detector. The 512 registers that hold the groups'
 AND and OR of both sources (``detect_and`` and ``detect_or``) all sit between
 y = 119 and 131 um, in every group, and 651 of the 781 cells of the logic that
 combines them sit between y = 120 and 128 um in the centre column. The nets
