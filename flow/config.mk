@@ -36,11 +36,15 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export TAPCELL_TCL = flow/tapcell.tcl
 export PDN_TCL = flow/pdn.tcl
+export POST_PDN_TCL = flow/pdn_cleanup.tcl
 
 # Placement; the ports are buffered just before global placement, density screens beside the
 # centre column shape it, and the scan chains are stitched after it. The cells take 45% of the
 # free area, so a target density of 50% spreads them evenly over the band above the SRAMs.
+# Cells swell where the routing estimate passes 75% of capacity rather than 100%, which left
+# the fewest tracks over capacity after global routing.
 export PLACE_DENSITY = 0.50
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.75
 export DONT_BUFFER_PORTS = 1
 export PRE_GLOBAL_PLACE_TCL = flow/place_screens.tcl
 export SALU_SCREEN_SHARE = 0.6
