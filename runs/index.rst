@@ -18,6 +18,7 @@ Run   Stage reached              Cells     WNS ps   TNS ns    Hold    Overflow D
 7     GDS, partial sign-off      83,204    +11.2    0         +6.3    1,116    0     44,118 cells
 8     GDS, whole sign-off        83,204    +11.5    0         +8.9    705      0     42,562 cells
 9     GDS, whole sign-off        86,556    +20.5    0         +9.0    3        0     42,838 cells
+11    GDS, whole sign-off        86,556    +24.6    0         +9.8    1        0     42,456 cells
 ===== ========================== ========= ======== ========= ======= ======== ===== ============
 
 Hold counts marked v are violating endpoints with ideal clocks before any hold
@@ -40,6 +41,8 @@ Records:
   against the routing bottleneck, HB delay cells for hold, the post-route ECO stage
 - `Run 10 <r10_overflow_trials.rst>`_: 41 trials on run 9's netlist against the last global-routing
   overflow, which sits where the detector's nets converge; run 9's settings stay
+- `Run 11 <r11_final_grid.rst>`_: single M6 straps north of the SRAMs with denser M7 straps; the
+  last track over the derated capacity and the attempts against it
 - `Release 1.0 <release_1_0.rst>`_: run 9's layout rebuilt from a clean clone of d55a906,
   sign-off and the release bars
 - `Run 9, test simulation <r09_test_simulation.rst>`_: BIST with planted SRAM faults, scan

@@ -66,7 +66,7 @@ physically. We did not get it to zero, and it stays listed as open.
 
 .. code-block:: text
 
-   run 8:  [INFO GRT-9010] 671 gcell edges exceed the adjusted capacity by 705 tracks
+   run 8:  705 tracks over the derated capacity on 671 gcell edges (router log)
    run 9:  salu route: 3 tracks over the derated capacity, setup slack 6.5 ps
 
 Later trials on the same netlist did not get below 3 tracks. Each ran with four
