@@ -60,7 +60,8 @@ If synthesis had to keep every register, the total would grow by about 5% to
 102,000, still below the 110,000 cells up to which one level can be signed off.
 ``LANES`` = 8 was the fallback for a count above that. Synthesis came in well
 below the estimate, and the block keeps 16 lanes. After layout the block has
-105,903 standard cells without fill, 3,081 of them hold buffers (run 9).
+106,849 standard cells without fill, 4,178 of them hold buffers (run 11; run 9:
+105,903 and 3,081).
 
 The one RTL change after the freeze moved the collars' scan capture to the macro
 pins (specification, Scan). It added 3,352 cells and took the area with the
@@ -127,9 +128,10 @@ A channel carries the vertical wires between its two macros and the band. With
 one write bus shared by the four SRAMs of a group, which is possible because only
 one bank of a group is written in a cycle, that is 2 x 128 read bits, 128 write
 bits and about 20 address and control wires, about 400 in all. Across 12 um there
-are about 770 vertical tracks on M3, M5 and M7, and about 620 after the power
-straps, so the channel is about 65% full. With a write bus for each macro it
-would be 86% full, which is too dense to route. The collar cells in a channel
+are about 770 vertical tracks on M3, M5 and M7, and about 560 after the power
+straps (620 up to run 9, before the M7 straps grew denser), so the channel is
+about 70% full. With a write bus for each macro it would be about 95% full,
+which is too dense to route. The collar cells in a channel
 (capture flops, read multiplexers, BIST multiplexers and comparators) take about
 240 um2 of its 1,000 um2.
 
@@ -370,7 +372,8 @@ A gate high in the tree sees the clock about 100 ps before its flops, so its
 enable must settle that much earlier. Most enables are decoded from registers.
 The result path's gates also open on ``lane_res_valid`` straight from its pin,
 and the scalar datapath's gate opens on the detect stage's decision, which is the
-third worst setup path of run 9 (+23.9 ps at SS, with the gate's 53 ps setup).
+third worst setup path of run 9 (+23.9 ps at SS, with the gate's 53 ps setup);
+in run 11 it is not among the five worst.
 
 An idle block then clocks only the trunk above the gates, the gate cells and a
 few hundred control flops. As an estimate at the typical corner, that is about
@@ -378,7 +381,7 @@ few hundred control flops. As an estimate at the typical corner, that is about
 leakage the idle power is near 4% of full load. Gates at the leaves would leave
 about 40% of the tree (some 10 mW) running, which with leakage exceeds 15%.
 ``make idle-power`` measured 5.14 mW against 95.38 mW at full load in run 9,
-or 5.4%.
+or 5.4%, and 5.81 mW against 94.14 mW in run 11, or 6.2%.
 
 ``aclk``, ``tck`` and scan
 --------------------------
@@ -417,7 +420,13 @@ Signals are routed on M2 to M7.
 
 The M3 straps come in VDD/VSS pairs of 0.162 um every 5.4 um. They join the
 rails through M2-M3 vias, and they reach M6 through via stacks only where the
-two cross. The M6 straps are pairs of 0.288 um every 5.4 um. In run 8 the
+two cross. Over the SRAMs and their channels the M6 straps are pairs of
+0.288 um every 5.4 um. North of the SRAMs each pair keeps one strap, VDD and
+VSS in turn, so each rail has an M6 strap every 10.8 um there. Those rows carry
+the traffic between the groups and the centre on M4 and M6, and a row with a
+strap and its via stacks has about half the horizontal tracks of the others
+(run 10). The grid script finds the SRAM tops by query and keeps the pairs up
+to them plus the 2 um halo. In run 8 the
 vertical straps were on M5, and joining them to the
 rails needed a via stack at every row. The M4 pads of those stacks cut M4's
 horizontal tracks in every strap column, and those columns became the
@@ -437,7 +446,7 @@ The workload's power is about 140 mW (an estimate). The SRAMs take 70 mW at the
 assumed 4 mW for each ``fakeram_256x128`` and 1.5 mW for each
 ``fakeram7_256x32``, and the cells about 70 mW. That is 2.1 W/mm2 over the
 outline and 200 mA on each rail. Sign-off's power check put the workload at
-226.5 mW in run 9, also an estimate because it takes the SRAMs at their assumed
+226.5 mW in run 9 and 224.9 mW in run 11, also an estimate because it takes the SRAMs at their assumed
 power (in run 8, 134.4 mW of its 222.8 mW were the SRAMs).
 
 The bumps
@@ -467,8 +476,10 @@ The grid therefore needs about half the resistance behind that figure. Signals
 end on M7, so M8 and M9 belong to the supply alone, and we fill both with straps at
 the layer's maximum width of 2 um and the 1 um spacing that wide straps need,
 alternating VDD and VSS. Each rail then has a third of each layer. M7 straps of
-0.544 um every 12.8 um for each rail join the mesh to the M6 straps over the
-cell rows and macros, and we keep them sparse because M7 also carries signals.
+0.544 um every 3.2 um for each rail join the mesh to the M6 straps over the
+cell rows and macros. Up to run 9 they stood every 12.8 um, because M7 also
+carries signals, but they now make up for the M6 straps left out north of the
+SRAMs. M7 is the least used signal layer (16% of its capacity in run 11).
 
 The IR estimate (``make ir``) runs after the clock tree, because before it each
 clock gate carries its whole gated net alone and shows a hot spot that the tree
@@ -480,22 +491,24 @@ swapped. The first mesh, 1.6 um straps every 12.8 um for each rail, read 3.76% a
 the worst offset on the routed layout of run 5, and the filled mesh 1.84% in
 run 6.
 
-========================================= ================= =================
-IR drop                                   Run 8 (M5 straps) Run 9 (M3 straps)
-========================================= ================= =================
-estimate, worst of the eight offsets      1.80%             1.96%
-rail and first VDD bump at the worst      VDD, (25, 0) um   VDD, (75, 25) um
-sign-off's ir check, worst judged         2.05% at          2.13% on VSS at
-                                          (25, 0) um only   (0, 0) um, worst
-                                                            of all eight
-========================================= ================= =================
+========================================= ================= ================= =================
+IR drop                                   Run 8 (M5 straps) Run 9 (M3 straps) Run 11 (single M6
+                                                                              north, dense M7)
+========================================= ================= ================= =================
+estimate, worst of the eight offsets      1.80%             1.96%             2.03%
+rail and first VDD bump at the worst      VDD, (25, 0) um   VDD, (75, 25) um  VDD, (75, 25) um
+sign-off's ir check, worst judged         2.05% at          2.13% on VSS at   1.90% on VDD at
+                                          (25, 0) um only   (0, 0) um, worst  (75, 25) um, worst
+                                                            of all eight      of all eight
+========================================= ================= ================= =================
 
 Sign-off's ir check takes the same pads (``scripts/bump_sources`` writes them
 into ``signoff/bumps.toml``). ``make ir-alignments`` runs it at each of the eight
 offsets, each run on its own, and ``signoff/bumps.toml`` holds the offset that
-sign-off found worst, so that every whole sign-off run judges that one. In run 9
-all eight pass, and the estimate read up to 0.2 points low and ranked the
-offsets differently, which is why the choice follows sign-off's figures. Every
+sign-off found worst, so that every whole sign-off run judges that one. In runs
+9 and 11 all eight pass. The estimate read up to 0.2 points low in run 9 and
+0.13 points high in run 11, and ranked the offsets differently in run 9, which is
+why the choice follows sign-off's figures. Every
 drop figure here rests on the SRAMs' assumed power and is an estimate.
 
 Placement and routing
@@ -503,7 +516,8 @@ Placement and routing
 
 The cells take 45% of the free area (run 9), so global placement aims at a
 density of 50% (60% up to run 8), which spreads them evenly over the band above
-the SRAMs. Every group's traffic to the centre (grants, detector results,
+the SRAMs. Cells swell where the placer's routing estimate passes 75% of the
+capacity (run 11; 100% before). Every group's traffic to the centre (grants, detector results,
 broadcast and results) crosses the inner part of groups 1 and 2, above the
 SRAMs. While global placement runs, two density screens hold the cells there to
 45%. Each covers the 60% of the group column next to the centre, from the SRAM
@@ -521,31 +535,35 @@ because legalization would count the well taps under them as misplaced.
 
 Hold repair may use the HB delay cells (``HB1xp67`` to ``HB4xp67``), which pad a
 path with one cell instead of a string of small buffers. The layout carried
-6,216 hold buffers in run 8 and 3,081 in run 9.
+6,216 hold buffers in run 8, 3,081 in run 9 and 4,178 in run 11, where about
+1,200 of them sit on lane outputs whose hold reads 60 ps or more after routing.
 
-Global routing left 705 tracks over the derated capacity in run 8 and 3 in run
-9. The three are single tracks in the row of the M6 strap at y = 127 um (x =
-104, 191 and 229 um), and each of those edges has free tracks physically. The
-router reported no violations in either run. They lie in the band (y = 118 to
-132 um) along which the detector registers of every group and the logic that
-combines them in the centre are placed, so the detector's nets all run there
-and fill M4 and M6. The only trials that removed the overflow left out half of
-the M6 straps, and the one taken to sign-off failed the IR limit (2.81%), so
-the grid keeps its M6 straps (run 10).
+Global routing left 705 tracks over the derated capacity in run 8, 3 in run 9
+and 1 in run 11, and the router reported no violations in any of them. The
+overflow lies in the band (y = 118 to 145 um) that holds the dense datapath
+above the SRAMs: the detector registers of every group and the logic that
+combines them in the centre, the collector entries, and the result slots (16 of
+128 bits in each group). The rows of the M6 straps in that band have about half
+the horizontal tracks of the others, and run 11's one track is in such a row
+(x = 104 um, y = 127 um), beside a via stack. The router ends its rounds once
+every edge over the derated capacity still has free tracks, with the overflow
+still falling from round to round, and no setting of its own made it go on. Other placement seeds of the same settings leave 5 to 12 tracks, so the
+figure depends on the draw. Run 10 and run 11 record the trials against it.
 
 After detailed routing, the post-route ECO (``make eco``) repairs setup, hold and
 the electrical limits on extracted parasitics at SS and FF, and routes only the
 nets that it touched. It keeps 10 ps of setup and 5 ps of hold in hand, because
 sign-off's own extraction has read setup up to 10 ps and hold up to 1 ps away
 from the flow's. In run 9 the ECO added 171 cells, resized 4 and rerouted 314
-nets, and the router again reported no violations.
+nets, in run 11 it added 117 cells and rerouted 215 nets, and each time the
+router again reported no violations.
 
-========================== ============== =============
-Worst slack (flow), run 9  Before the ECO After the ECO
-========================== ============== =============
-setup at SS                -6.7 ps        +20.5 ps
-hold at FF                 +1.4 ps        +9.3 ps
-========================== ============== =============
+========================== ============== ============= ============== =============
+Worst slack (flow)         Run 9, before  Run 9, after  Run 11, before Run 11, after
+========================== ============== ============= ============== =============
+setup at SS                -6.7 ps        +20.5 ps      +24.6 ps       +24.6 ps
+hold at FF                 +1.4 ps        +9.3 ps       +1.0 ps        +10.0 ps
+========================== ============== ============= ============== =============
 
 Checks
 ======
