@@ -160,7 +160,10 @@ The lane output ports took the growth, from 88 buffers to 1,692, and most of
 them are not needed in the end. The repair after global routing found 244
 endpoints under its 10 ps margin, the worst at 0.7 ps on a lane output, and
 inserted 2,203 buffers for them. After routing, the worst hold path through
-1,216 of the 1,692 lane output buffers reads 60 to 75 ps at FF. A repair that
+1,216 of the 1,692 lane output buffers reads 60 to 75 ps at FF. For example,
+``lane_op_src1[438]`` leaves its port register through an inverter, an
+``HB3xp67``, two ``HB1xp67`` and a port buffer sized to ``HB1xp67``, although
+its hold read 0.7 ps against the 10 ps margin before that repair. A repair that
 takes such buffers out again is not in the flow yet. The hold buffers are 3.9%
 of the cells.
 
