@@ -537,6 +537,8 @@ Hold repair may use the HB delay cells (``HB1xp67`` to ``HB4xp67``), which pad a
 path with one cell instead of a string of small buffers. The layout carried
 6,216 hold buffers in run 8, 3,081 in run 9 and 4,178 in run 11, where about
 1,200 of them sit on lane outputs whose hold reads 60 ps or more after routing.
+Those come from the repair after global routing, which pads ends that meet hold
+only narrowly as an allowance for coupling and variation.
 
 Global routing left 705 tracks over the derated capacity in run 8, 3 in run 9
 and 1 in run 11, and the router reported no violations in any of them. The

@@ -97,6 +97,8 @@ one free site beside every cell in placement, seeds 1 and 2           20, 22 (ru
 two free sites beside the 8,192 result-slot flops, seeds 1 to 3       5, 10, 23
 detector sending each group's AND and one agree bit instead of its    4, 7, 29 (run 9's grid,
 AND and OR (264 wires to the centre instead of 512), seeds 1 to 3     seed 1: 2)
+M6 straps every 5.7 um, each centred on a boundary of the router's    3
+gcells (0.57 um), with the two straps of a pair 0.57 um apart
 ===================================================================== ==========================
 
 The detector change was an RTL patch of three files that passed the
@@ -108,6 +110,15 @@ the edges over capacity lay in the M6 strap rows of the band (y = 121.9, 126.9,
 of 128 bits in each group) at x = 209 to 218 and 122 to 132 um. So what is left
 follows the dense datapath of the band and the strap rows through it, not one
 class of nets.
+
+Every single strap in the band lies inside one row of the router's gcells
+(0.57 um tall), which is why those rows keep only 10 to 12 tracks. The last
+trial put the M6 straps on a pitch of ten gcells and centred each on a gcell
+boundary, so that two rows share its loss. The edge beside x = 104.3 um then had
+15 tracks instead of 10, and 15 nets took it. The two other edges lay over the
+centre column's SRAMs, where a pair now takes most of one row (3 tracks), and in
+group 2. The placement and the nets follow the capacity, so that grid was not
+taken either.
 
 Worst paths
 -----------
@@ -157,15 +168,31 @@ total                       3,081        4,178
 =========================== ============ ============ =============== ==============
 
 The lane output ports took the growth, from 88 buffers to 1,692, and most of
-them are not needed in the end. The repair after global routing found 244
-endpoints under its 10 ps margin, the worst at 0.7 ps on a lane output, and
-inserted 2,203 buffers for them. After routing, the worst hold path through
-1,216 of the 1,692 lane output buffers reads 60 to 75 ps at FF. For example,
-``lane_op_src1[438]`` leaves its port register through an inverter, an
-``HB3xp67``, two ``HB1xp67`` and a port buffer sized to ``HB1xp67``, although
-its hold read 0.7 ps against the 10 ps margin before that repair. A repair that
-takes such buffers out again is not in the flow yet. The hold buffers are 3.9%
-of the cells.
+them are not there for ends that miss the 10 ps margin. The repair after global
+routing found 244 ends under the margin, the worst at 0.7 ps on a lane output,
+but it also pads ends that meet hold only narrowly, as an allowance for coupling
+and variation, whenever its margin is 0 or more. We ran that step again on run
+11's clock-tree database. With a margin of 10 ps and of 0 ps alike it inserted
+about 2,200 buffers and took ``lane_op_src1[438]`` from 0.7 ps to 47 ps at FF,
+through an inverter, an ``HB3xp67``, two ``HB1xp67`` and a port buffer sized to
+``HB1xp67``. After routing, the worst hold path through 1,216 of the 1,692 lane
+output buffers reads 60 to 75 ps at FF. tools/ gives the repair's message.
+
+A margin just under 0 turns the padding off. Taken through the flow to the
+final report, that trial gave 2,803 hold buffers instead of 4,178 (1,763 after
+the tree, 736 after global routing and 304 in the ECO):
+
+================================================ ============ ==================
+Figure                                           Run 11       Margin under 0
+================================================ ============ ==================
+hold buffers                                     4,178        2,803
+tracks over the derated capacity                 1            7
+setup after global routing, SS                   +17.9 ps     +12.7 ps
+final report: setup SS, hold FF                  +24.6, +10.0 +21.6, +9.1 ps
+================================================ ============ ==================
+
+We keep the padding, because sign-off's timing models no coupling and the
+overflow rose without it. The hold buffers are 3.9% of the cells.
 
 Sign-off
 --------
@@ -230,4 +257,5 @@ The detector patch and the padding trials stopped at global routing, and the
 router trials at the global routing of run 11's database. The ir figures at the
 eight alignments are from trial 39's build, whose routed DEF equals run 11's
 (same checksum); the whole sign-off run judged the (75, 25) um alignment only.
-The lane output hold buffers that routing left unneeded were not taken out.
+The trial without hold padding and the gcell-aligned grid stopped at the final
+report and at global routing; neither had a sign-off run.

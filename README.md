@@ -16,30 +16,28 @@ memory BIST on all 20 SRAMs and an IEEE 1149.1 TAP.
 The left picture shows the 20 SRAMs (green) along the south edge, the standard
 cells above and between them, and the M3/M6 straps of the grid, without signal
 routing; the right one marks the gcell edges that global routing left over its
-derated capacity (3 tracks). Both are from run 9, the layout of commit
-cf84421.
+derated capacity (1 track, near the left third). Both are from run 11, the
+layout of commit c7da7c0.
 
-**Status: release 1.0, commit d55a906. SIGNOFF PASS, with the release bars,
-but not signed off at the throughput target for masks that split a lane group.**
-One `make signoff SIGNOFF_FLAGS=--record` run from a clean clone of commit
-d55a906, with an empty build folder and HOME, rebuilt the layout of run 9 and
-ended in SIGNOFF PASS with 27 checks, including the outline goal. Every own
-check of what the command does not measure passed after it (floorplan,
-equivalence, clocks, cell mix, scan, port buffers, scan flush, unknown outputs,
-BIST, idle power, views and fault coverage; exit 0). `make release` then ran the
-sign-off command's release bars on the same build: SIGNOFF PASS with 28 checks.
+**Status: commit 53b731a, run 11. SIGNOFF PASS, but not signed off at the
+throughput target for masks that split a lane group, and global routing ends 1
+track over the derated capacity.** One `make signoff SIGNOFF_FLAGS=--record`
+run from a clean clone of commit 53b731a, with an empty build folder and HOME,
+built the layout of run 11 and ended in SIGNOFF PASS with 27 checks, including
+the outline goal. Every own check of what the command does not measure passed
+after it (floorplan, equivalence, clocks, cell mix, scan, port buffers, scan
+flush, unknown outputs, BIST, idle power, views and fault coverage; exit 0).
 Every mode closes at the slow, typical and fast corners, the GDS is DRC- and
 LVS-clean, the final netlist is proved equal to the RTL, and the IR check
 passes at every alignment of the bump array. Two own items stay open in
 [signoff/pending](signoff/pending): the issue rate with masks that split a lane
-group is 0.5 against the required 1.0, and global routing ends 3 tracks over
-the derated capacity. The figures below come from run 9, whose layout the
-release rebuilt exactly; [runs/](runs/index.rst) has every run and
-[tools/](tools/README.rst) the tools. `.ci/run` passed 13 of 13 steps on a
-clean clone of commit 1b46ce0 with an empty HOME, in 34 minutes at 8 threads
-(`CI_THREADS=8`); later commits change documents only. The flow of that commit
-still builds run 9's layout (3 tracks over the derated capacity, setup +20.5 ps
-in the flow's final report).
+group is 0.5 against the required 1.0, and global routing ends 1 track over
+the derated capacity, with the detailed router clean. The figures below come
+from run 11 ([record](runs/r11_final_grid.rst)); [runs/](runs/index.rst) has
+every run and [tools/](tools/README.rst) the tools. `.ci/run` passed 13 of 13
+steps on a clean clone of commit 9a0af09 with an empty HOME, in 42 minutes at 8
+threads (`CI_THREADS=8`); later commits change documents only. Release 1.0
+below is the layout of run 9.
 
 ## Release 1.0
 
@@ -73,45 +71,50 @@ hold as the goal on `die_area_um2`. One RTL change came after the freeze:
 | 46c67a7 | The SRAM collars' scan bypass captures the macro's pins (enables and address after the BIST multiplexers, the write word after the merge) and feeds the merge and the BIST compare in scan mode | run 8's fault-coverage report: 47,752 stuck-at faults blocked in the collars, so a stuck bit in a BIST multiplexer, the merge or the compare passed scan (design review R14) |
 
 It grew synthesis to 86,556 cells (37,897 um2 with the SRAMs), added no cycle to
-the read path or the operand latency, and keeps the die within the goal.
+the read path or the operand latency, and keeps the die within the goal. A
+detector that sends each group's AND and one agree bit to the centre, instead
+of its AND and OR, was tried against the routing overflow in run 11. It did not
+lower the overflow over three placement seeds, so it was not taken and the RTL
+is unchanged since 46c67a7.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 740.7 ps | setup +24.3 ps, hold +9.0 ps (sign-off, every mode and corner) | 9 |
-| modes closed | func, capture, shift, bist | slack 84 of 84 items, electrical 25 of 25, clocks 44 of 44 | 9 |
+| core clock at SS, 0.63 V, 100 C | 740.7 ps | setup +30.9 ps, hold +9.8 ps (sign-off, every mode and corner) | 11 |
+| modes closed | func, capture, shift, bist | slack 84 of 84 items, electrical 25 of 25, clocks 44 of 44 | 11 |
 | issue rate, full masks | 1.0 | 1.000 (bench workload) | bench |
 | issue rate, split masks | 1.0 | 0.500 into one bank (open, see the specification) | bench |
 | operand latency | at most 6 cycles | 6 | bench |
-| synthesized cells | about 85,000 | 86,556 (105,903 after layout, 3,081 of them hold buffers) | 9 |
-| outline | 3:1, long side north, at 58% at the freeze | 464.13 x 154.71 um die (71,806 um2, the goal), 58.8% at the floorplan | 9 |
-| pin sides and lane order | as planned | pass (own floorplan check) | 9 |
-| port register skew | within 37 ps of the mean | lane -21.4 to +14.3 ps, sched -11.5 to +13.6, axi -2.4 to +2.2 (SS) | 9 |
-| clock skew and slew | slew at most 60 ps at typical | `clk` skew 43.3 / 38.3 / 34.5 ps, slew 32.8 / 24.3 / 20.3 ps at SS / TT / FF | 9 |
-| SLVT share | at most 28% | 6.7% | 9 |
-| scan chains | 16, lengths within 1%, lockups between clocks | 1,687 to 1,688 flops, one lockup latch | 9 |
-| scan shift simulation | every chain | 16 of 16 chains flushed on the final netlist, no mismatch in 59,400 bits | 9 |
-| scan fault coverage | none stated | 96.81% of the testable stuck-at faults, 86.80% of all 796,324 (own fault simulator) | 9 |
-| BIST on the final netlist | March C- on all 20 SRAMs | passes; a stuck cell planted in each SRAM in turn is reported on its own macro alone (21 of 21 cases) | 9 |
-| control outputs after reset | never unknown | none unknown on the RTL or the final netlist (four-state simulation) | 9 |
-| global routing | no overflow | 3 tracks over the derated capacity (open); router DRC clean | 9 |
-| DRC, LVS | clean | clean (sign-off) | 9 |
-| equivalence, final netlist against RTL | proved | proved (sign-off equiv and rtl, and the own equivalence step) | 9 |
-| coverage | 90% lines and branches | 99.5% lines, 93.9% branches | 9 |
-| mutants | 85% of all, 70% of control | 90% (27 of 30), 95% (19 of 20) | 9 |
-| IR drop | 2.4% at the workload | 2.13% (14.9 mV) on VSS at the worst of eight bump alignments, each judged by sign-off (estimate) | 9 |
-| power at the workload | none | 226.5 mW (estimate, SRAMs at their assumed power) | 9 |
-| idle power | standard cells within 15% of full load | 5.14 mW against 95.38 mW, 5.4% (own measurement) | 9 |
+| synthesized cells | about 85,000 | 86,556 (106,849 after layout, 4,178 of them hold buffers) | 11 |
+| outline | 3:1, long side north, at 58% at the freeze | 464.13 x 154.71 um die (71,806 um2, the goal), 58.8% at the floorplan | 11 |
+| pin sides and lane order | as planned | pass (own floorplan check) | 11 |
+| port register skew | within 37 ps of the mean | lane -17.9 to +8.9 ps, sched -13.1 to +10.3, axi -1.0 to +1.1 (SS) | 11 |
+| clock skew and slew | slew at most 60 ps at typical | `clk` skew 36.0 / 31.5 / 30.7 ps, slew 32.9 / 24.6 / 21.1 ps at SS / TT / FF | 11 |
+| SLVT share | at most 28% | 7.2% | 11 |
+| scan chains | 16, lengths within 1%, lockups between clocks | 1,687 to 1,688 flops, one lockup latch | 11 |
+| scan shift simulation | every chain | 16 of 16 chains flushed on the final netlist, no mismatch in 59,400 bits | 11 |
+| scan fault coverage | none stated | 96.85% of the testable stuck-at faults, 86.74% of all 802,012 (own fault simulator) | 11 |
+| BIST on the final netlist | March C- on all 20 SRAMs | passes; a stuck cell planted in each SRAM in turn is reported on its own macro alone (21 of 21 cases) | 11 |
+| control outputs after reset | never unknown | none unknown on the RTL or the final netlist (four-state simulation) | 11 |
+| global routing | no overflow | 1 track over the derated capacity (open); router DRC clean | 11 |
+| DRC, LVS | clean | clean (sign-off) | 11 |
+| equivalence, final netlist against RTL | proved | proved (sign-off equiv and rtl, and the own equivalence step) | 11 |
+| coverage | 90% lines and branches | 99.5% lines, 93.9% branches | 11 |
+| mutants | 85% of all, 70% of control | 90% (27 of 30), 95% (19 of 20) | 11 |
+| IR drop | 2.4% at the workload | 1.90% (13.3 mV) on VDD at the worst of eight bump alignments, each judged by sign-off (estimate) | 11 |
+| power at the workload | none | 224.9 mW (estimate, SRAMs at their assumed power) | 11 |
+| idle power | standard cells within 15% of full load | 5.81 mW against 94.14 mW, 6.2% (own measurement) | 11 |
 
 ## Open items
 
 | Item | Figure | Cause |
 |---|---|---|
 | issue rate with masks that split a lane group | 0.500 into one bank against 1.0 | single-port SRAMs without bit masks need a read and a write for each such write (specification, Throughput) |
-| global routing overflow | 3 tracks over the derated capacity (run 8: 705) | single tracks in the band where the detector registers of every group and their combine logic in the centre sit, so that the detector's nets fill M4 and M6 there; each edge has free tracks and detailed routing is clean. Three changes (grid straps on M3, placement density and screens, delay cells for hold) took it down from 187 on this netlist; of 41 later trials, the four that reached 0 all had half of the M6 straps, and the one taken to sign-off's ir check read 2.81% against the 2.4% limit. The best grid that keeps the limit (M6 pairs over the SRAMs only, denser M7) leaves 1 track and passes sign-off's ir, slack and electrical checks, but has had no whole sign-off run. Other placement seeds of run 9's settings give 10 and 24 tracks ([run 10](runs/r10_overflow_trials.rst)) |
+| global routing overflow | 1 track over the derated capacity (run 11; run 9: 3, run 8: 705) | the row of an M6 strap in the band of dense datapath above the SRAMs (detector registers and their combine logic, collector entries, result slots), where a strap row has about half the horizontal tracks; the edge has free tracks and detailed routing is clean. The router ends its rounds once every edge over the derated capacity has free tracks, and no setting of its own made it go on. Four changes each took a share (M3 straps, placement density and screens, delay cells for hold, single M6 straps north of the SRAMs with denser M7); of the other trials, the grids that reached 0 failed the IR limit, and a detector with half the wires to the centre, cell padding and rerouting the nets through the edge did not help ([run 10](runs/r10_overflow_trials.rst), [run 11](runs/r11_final_grid.rst)). Other placement seeds of these settings leave 5 to 12 tracks |
 | surviving mutants | 3 of 30 in all, 1 of 20 in control | two keep an SRAM pair's clock gate open and are caught by `make bench`'s probes only; one differs only within a reset, one only in the first edge after a power-up in scan mode (run 9 record) |
-| `aclk` against its `clk` partners | +23.3 ps at SS, -8.2 ps at FF | the delay buffers that balance `aclk` scale with the corner more than the wire of the `clk` tree; crossing paths meet timing with 121 hold buffers |
+| `aclk` against its `clk` partners | +12.8 ps at SS, -11.1 ps at FF (run 11) | the delay buffers that balance `aclk` scale with the corner more than the wire of the `clk` tree; crossing paths meet timing with 73 hold buffers |
+| hold buffers on lane outputs | 1,692 of the 4,178 hold buffers, 1,216 of them on paths with 60 ps or more of hold slack after routing | besides mending ends under its margin, the repair after global routing pads ends that meet hold narrowly, as an allowance for coupling and variation, which sign-off's timing does not model; without the padding the flow gave 2,803 hold buffers and 7 tracks over the derated capacity ([run 11](runs/r11_final_grid.rst)) |
 
 ## Building
 
