@@ -99,6 +99,10 @@ detector sending each group's AND and one agree bit instead of its    4, 7, 29 (
 AND and OR (264 wires to the centre instead of 512), seeds 1 to 3     seed 1: 2)
 M6 straps every 5.7 um, each centred on a boundary of the router's    3
 gcells (0.57 um), with the two straps of a pair 0.57 um apart
+M3-to-M6 via stacks with at most two rows of cuts, so that their M4   2 (setup +3.5 ps after
+pads block about 3 tracks instead of 6                                global routing)
+ripping up and rerouting the 11 nets through the edge, no cell moved, 1 after 4 rounds
+four rounds
 ===================================================================== ==========================
 
 The detector change was an RTL patch of three files that passed the
@@ -112,13 +116,15 @@ follows the dense datapath of the band and the strap rows through it, not one
 class of nets.
 
 Every single strap in the band lies inside one row of the router's gcells
-(0.57 um tall), which is why those rows keep only 10 to 12 tracks. The last
-trial put the M6 straps on a pitch of ten gcells and centred each on a gcell
-boundary, so that two rows share its loss. The edge beside x = 104.3 um then had
-15 tracks instead of 10, and 15 nets took it. The two other edges lay over the
-centre column's SRAMs, where a pair now takes most of one row (3 tracks), and in
-group 2. The placement and the nets follow the capacity, so that grid was not
-taken either.
+(0.57 um tall), which is why those rows keep only 10 to 12 tracks. One trial put
+the M6 straps on a pitch of ten gcells and centred each on a gcell boundary, so
+that two rows share its loss. The edge beside x = 104.3 um then had 15 tracks
+instead of 10, and 15 nets took it. The two other edges lay over the centre
+column's SRAMs, where a pair now takes most of one row (3 tracks), and in group
+3. Smaller via stacks between M3 and M6 moved the last tracks out of the strap
+rows to the result slots in the centre column (capacity 17 and 18), and cost 14
+ps of setup after global routing. The placement and the nets follow the
+capacity wherever it is added, so neither change was taken.
 
 Worst paths
 -----------

@@ -111,7 +111,7 @@ is unchanged since 46c67a7.
 | Item | Figure | Cause |
 |---|---|---|
 | issue rate with masks that split a lane group | 0.500 into one bank against 1.0 | single-port SRAMs without bit masks need a read and a write for each such write (specification, Throughput) |
-| global routing overflow | 1 track over the derated capacity (run 11; run 9: 3, run 8: 705) | the row of an M6 strap in the band of dense datapath above the SRAMs (detector registers and their combine logic, collector entries, result slots), where a strap row has about half the horizontal tracks; the edge has free tracks and detailed routing is clean. The router ends its rounds once every edge over the derated capacity has free tracks, and no setting of its own made it go on. Four changes each took a share (M3 straps, placement density and screens, delay cells for hold, single M6 straps north of the SRAMs with denser M7); of the other trials, the grids that reached 0 failed the IR limit, and a detector with half the wires to the centre, cell padding and rerouting the nets through the edge did not help ([run 10](runs/r10_overflow_trials.rst), [run 11](runs/r11_final_grid.rst)). Other placement seeds of these settings leave 5 to 12 tracks |
+| global routing overflow | 1 track over the derated capacity (run 11; run 9: 3, run 8: 705) | the row of an M6 strap in the band of dense datapath above the SRAMs (detector registers and their combine logic, collector entries, result slots), where a strap row has about half the horizontal tracks; the edge has free tracks and detailed routing is clean. The router ends its rounds once every edge over the derated capacity has free tracks, and no setting of its own made it go on. Four changes each took a share (M3 straps, placement density and screens, delay cells for hold, single M6 straps north of the SRAMs with denser M7); of the other trials, the grids that reached 0 failed the IR limit, and a detector with half the wires to the centre, cell padding, rerouting the nets through the edge, straps centred on the router's gcell boundaries and smaller via stacks did not help ([run 10](runs/r10_overflow_trials.rst), [run 11](runs/r11_final_grid.rst)). Other placement seeds of these settings leave 5 to 12 tracks |
 | surviving mutants | 3 of 30 in all, 1 of 20 in control | two keep an SRAM pair's clock gate open and are caught by `make bench`'s probes only; one differs only within a reset, one only in the first edge after a power-up in scan mode (run 9 record) |
 | `aclk` against its `clk` partners | +12.8 ps at SS, -11.1 ps at FF (run 11) | the delay buffers that balance `aclk` scale with the corner more than the wire of the `clk` tree; crossing paths meet timing with 73 hold buffers |
 | hold buffers on lane outputs | 1,692 of the 4,178 hold buffers, 1,216 of them on paths with 60 ps or more of hold slack after routing | besides mending ends under its margin, the repair after global routing pads ends that meet hold narrowly, as an allowance for coupling and variation, which sign-off's timing does not model; without the padding the flow gave 2,803 hold buffers and 7 tracks over the derated capacity ([run 11](runs/r11_final_grid.rst)) |
