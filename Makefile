@@ -233,12 +233,19 @@ checks-cases: $(RESULTS)/6_final.gds
 	else echo "checks_cases FAIL: $$failed damaged layouts were not caught"; exit 1; fi
 
 # Stuck-at fault coverage of the scan test in its capture cycle, at the slow corner's cell
-# functions. The proof of leftover faults imports python-sat.
+# functions. The proof of leftover faults imports python-sat, which goes into a virtual
+# environment of the build, so that a new machine needs no package installed by hand.
+VENV := build/python
+$(VENV)/installed: requirements.txt
+	python3 -m venv $(VENV)
+	$(VENV)/bin/pip install --quiet -r requirements.txt
+	cp requirements.txt $@
+
 FAULT_LIBERTY := $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT SLVT, \
 	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
 FAULT_MACROS := $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram_256x128.lib fakeram7_256x32.lib)
-fault-coverage: $(RESULTS)/6_final.gds $(BUILD)/scan_chains.txt
-	scripts/fault_coverage --netlist $(RESULTS)/6_final.v --chains $(BUILD)/scan_chains.txt \
+fault-coverage: $(RESULTS)/6_final.gds $(BUILD)/scan_chains.txt $(VENV)/installed
+	$(VENV)/bin/python3 scripts/fault_coverage --netlist $(RESULTS)/6_final.v --chains $(BUILD)/scan_chains.txt \
 		$(addprefix --liberty ,$(FAULT_LIBERTY)) $(addprefix --macro-liberty ,$(FAULT_MACROS)) \
 		--sdc constraints/capture.sdc --rtl rtl --work $(BUILD)/faultsim --threads 4
 
