@@ -1,5 +1,5 @@
 =============================
-Release notes for salu 1.0
+Release notes for salu 1.1
 =============================
 
 ``salu`` is the register file, uniform-operand detection and scalar execution
@@ -8,7 +8,11 @@ block of one quarter of a GPU compute unit. It holds four banks of 256 rows by
 vector lanes, and runs instructions whose operands hold one value in every
 active lane once on a 32-bit scalar datapath. It is laid out flat on ASAP7 at
 1.35 GHz, with scan, March C- memory BIST on all 20 SRAMs and an IEEE 1149.1
-TAP. Release 1.0 is the first hand-off of the block to compute-unit integration.
+TAP. Release 1.1 replaces release 1.0 (run 9) at compute-unit integration. Its
+layout, run 11, keeps one M6 strap of each pair north of the SRAMs and carries
+M7 straps every 3.2 um instead of 12.8 um, which leaves more horizontal tracks
+for the datapath above the SRAMs and lowers the worst IR drop. The RTL, the
+ports, the pins and the outline are those of release 1.0.
 
 Release run
 ===========
@@ -16,17 +20,18 @@ Release run
 =================================== ==========================================================
 Item                                Value
 =================================== ==========================================================
-commit                              d55a906 (later commits change documents only)
-layout                              run 9, rebuilt from a clean clone with the same results
-sign-off verdict                    SIGNOFF PASS, 27 checks, with every own check passed
-release bars                        SIGNOFF PASS, 28 checks
-worst setup and hold slack          setup +24.3 ps, hold +9.0 ps
-scan fault and test coverage        96.81% of testable faults, 86.80% of all
+commit                              09b27bf (later commits change documents and the fault
+                                    coverage's package install only)
+layout                              run 11, rebuilt from a clean clone with the same results
+sign-off verdict                    SIGNOFF PASS, 27 checks, at run 11 (commit 53b731a)
+release bars                        SIGNOFF PASS, 28 checks, with every own check passed
+worst setup and hold slack          setup +30.9 ps, hold +9.8 ps
+scan fault and test coverage        96.85% of testable faults, 86.74% of all
 =================================== ==========================================================
 
-These figures come from ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone
-with an empty build folder, followed by ``make release`` on the same build (runs
-record, Release 1.0). The block is not signed off at the throughput target for
+These figures come from ``make release`` on a clean clone with an empty build
+folder and the own checks on the same build (runs record, Release 1.1), after
+run 11's ``make signoff SIGNOFF_FLAGS=--record`` had recorded the figures. The block is not signed off at the throughput target for
 write masks that split a lane group (see Known limitations). The clock insertion
 delays, the ``aclk`` offset, power and IR drop of the layout are given in the
 `Integration notes <integration.rst>`_.
@@ -74,8 +79,8 @@ scan chain definitions        ``scan_chains.txt``                     ``make sca
 BIST simulation record        the BIST run through the TAP with a     ``make bist-netlist``
                               fault planted in each SRAM in turn
 scan simulation record        the shift through all 16 chains         ``make scan-flush``
-simulation results            runs record, Run 9: BIST and scan       ``make signoff``
-                              simulation of the final netlist
+simulation results            runs record, Release 1.1: BIST and     ``make signoff``
+                              scan simulation of the final netlist
 ============================= ======================================= =============================
 
 ``make views`` writes into ``build/salu/views/``. The format of the chain
@@ -107,8 +112,9 @@ Building
 ========
 
 The flow needs the installed ``signoff`` command, OpenROAD-flow-scripts at
-``$FLOW_HOME`` with its ASAP7 platform, the tools above, g++ and Python 3 with
-the packages in ``requirements.txt``.
+``$FLOW_HOME`` with its ASAP7 platform, the tools above, g++, and Python 3 with
+its venv module; ``make fault-coverage`` installs the packages in
+``requirements.txt`` into a virtual environment under ``build/``.
 
 ``make signoff`` builds the layout from a clean checkout, runs the whole sign-off,
 and then every own check of what the sign-off command does not measure (the scan
@@ -125,25 +131,27 @@ Known limitations
   required 1.0 (specification, Throughput). Masks that leave every lane group full
   or empty issue at the full rate. The block is not signed off at the throughput
   target for split masks.
-* Scan covers 96.81% of the testable stuck-at faults in the capture cycle
-  (86.80% of all, run 9). The macros' read data and the logic fed only from it
+* Scan covers 96.85% of the testable stuck-at faults in the capture cycle
+  (86.74% of all, run 11). The macros' read data and the logic fed only from it
   are left to BIST, and the TAP and the reset synchronizers are not scanned.
   No scan coverage target is stated.
 * The sign-off command's bench leaves three of the thirty mutants of the whole
-  design and one of the twenty in control logic alive (run 9). Two keep an SRAM
+  design and one of the twenty in control logic alive (runs 9 and 11). Two keep an SRAM
   pair's clock gate open, which only the own bench build (``make bench``) sees
   through its probes. The other two differ only within a reset or in the first
   clock edge after a power-up in scan mode.
-* Global routing ends with 3 tracks over the derated capacity (run 9), single
-  tracks in the row of one M6 strap, with free tracks physically. Detailed
-  routing is clean.
-* ``aclk`` arrives +23.3 ps after the mean of its ``clk`` partners at SS and
-  8.2 ps before it at FF (run 9). The crossing paths are signed off with that
+* Global routing ends with 1 track over the derated capacity (run 11), in the
+  row of one M6 strap, with free tracks physically. Detailed routing is clean.
+* 1,692 of the 4,178 hold buffers sit on lane outputs, most of them from the
+  repair's padding of ends that meet hold narrowly, an allowance for coupling
+  and variation that sign-off's timing does not model.
+* ``aclk`` arrives +12.8 ps after the mean of its ``clk`` partners at SS and
+  11.1 ps before it at FF (run 11). The crossing paths are signed off with that
   offset, so the chip must keep any offset of its own between the two pins
   within their slack.
 * March C- with uniform words does not find coupling between bits of one word.
-* Sign-off's IR check passed at each of the eight bump alignments (worst 2.13%,
-  run 9). Like the power, it rests on the SRAMs' assumed power.
+* Sign-off's IR check passed at each of the eight bump alignments (worst 1.90%
+  on VDD, run 11). Like the power, it rests on the SRAMs' assumed power.
 * The kit's SRAMs have a typical-only Liberty view and no layout. Their timing
   carries a 10% derate, their power is assumed (4 mW for each
   ``fakeram_256x128``, 1.5 mW for each ``fakeram7_256x32``), and their cells in

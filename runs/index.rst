@@ -45,5 +45,7 @@ Records:
   last track over the derated capacity and the attempts against it
 - `Release 1.0 <release_1_0.rst>`_: run 9's layout rebuilt from a clean clone of d55a906,
   sign-off and the release bars
+- `Release 1.1 <release_1_1.rst>`_: run 11's layout rebuilt from a clean clone of 09b27bf on a
+  new machine, the release bars and every own check
 - `Run 9, test simulation <r09_test_simulation.rst>`_: BIST with planted SRAM faults, scan
   flush through every chain and unknown outputs after reset, on the final netlist

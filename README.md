@@ -19,45 +19,47 @@ routing; the right one marks the gcell edges that global routing left over its
 derated capacity (1 track, near the left third). Both are from run 11, the
 layout of commit c7da7c0.
 
-**Status: commit 53b731a, run 11. SIGNOFF PASS, but not signed off at the
-throughput target for masks that split a lane group, and global routing ends 1
-track over the derated capacity.** One `make signoff SIGNOFF_FLAGS=--record`
-run from a clean clone of commit 53b731a, with an empty build folder and HOME,
-built the layout of run 11 and ended in SIGNOFF PASS with 27 checks, including
-the outline goal. Every own check of what the command does not measure passed
-after it (floorplan, equivalence, clocks, cell mix, scan, port buffers, scan
-flush, unknown outputs, BIST, idle power, views and fault coverage; exit 0).
-Every mode closes at the slow, typical and fast corners, the GDS is DRC- and
-LVS-clean, the final netlist is proved equal to the RTL, and the IR check
-passes at every alignment of the bump array. Two own items stay open in
+**Status: release 1.1, run 11. SIGNOFF PASS with the release bars, but not
+signed off at the throughput target for masks that split a lane group, and
+global routing ends 1 track over the derated capacity.** One `make release` run
+from a clean clone of commit 09b27bf, with an empty build folder and HOME,
+built the layout of run 11 again (the same routed DEF) and ended in SIGNOFF PASS
+with 28 checks, including the outline goal and the comparison with run 11's
+recorded figures. Every own check of what the command does not measure passed
+on the same build (floorplan, equivalence, clocks, cell mix, scan, port
+buffers, scan flush, unknown outputs, BIST, idle power, views and fault
+coverage; the last once the Makefile installed its Python package, which the
+new machine lacked). Every mode closes at the slow, typical and fast corners, the GDS is
+DRC- and LVS-clean, the final netlist is proved equal to the RTL, and the IR
+check passes at every alignment of the bump array. Two own items stay open in
 [signoff/pending](signoff/pending): the issue rate with masks that split a lane
 group is 0.5 against the required 1.0, and global routing ends 1 track over
 the derated capacity, with the detailed router clean. The figures below come
 from run 11 ([record](runs/r11_final_grid.rst)); [runs/](runs/index.rst) has
 every run and [tools/](tools/README.rst) the tools. `.ci/run` passed 13 of 13
 steps on a clean clone of commit 9a0af09 with an empty HOME, in 42 minutes at 8
-threads (`CI_THREADS=8`); later commits change documents only. Release 1.0
-below is the layout of run 9.
+threads (`CI_THREADS=8`).
 
-## Release 1.0
+## Release 1.1
 
 | Item | Value |
 |---|---|
-| commit | d55a906 (later commits change documents only) |
-| build | clean clone, empty build folder and HOME, `make signoff SIGNOFF_FLAGS=--record` then `make release` ([record](runs/release_1_0.rst)) |
-| layout | run 9 ([record](runs/r09_final_layout.rst)), rebuilt with the same results |
-| sign-off | SIGNOFF PASS, 27 checks; release bars SIGNOFF PASS, 28 checks |
+| commit | 09b27bf (later commits change documents and the fault coverage's package install only) |
+| build | clean clone, empty build folder and HOME, `make release`, then every own check on the same build ([record](runs/release_1_1.rst)); run 11's `make signoff SIGNOFF_FLAGS=--record` on commit 53b731a recorded the figures |
+| layout | run 11 ([record](runs/r11_final_grid.rst)), rebuilt with the same results |
+| sign-off | SIGNOFF PASS, 27 checks (run 11); release bars SIGNOFF PASS, 28 checks |
 | own checks | all passed |
-| hand-off views | `make views`: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, one SDC per mode, 12 of 12 checks passed; scan chain definitions from `make scan`; BIST and scan simulation results in the [test simulation record](runs/r09_test_simulation.rst) |
+| hand-off views | `make views`: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, one SDC per mode, 12 of 12 checks passed; scan chain definitions from `make scan`; BIST and scan simulation results in the [release record](runs/release_1_1.rst) |
 | not signed off at | the throughput target with masks that split a lane group: 0.5 instruction a cycle into one bank against 1.0 |
-| open | global routing 3 tracks over the derated capacity (router DRC clean); `aclk` +23.3 ps (SS) and -8.2 ps (FF) off its `clk` partners; 3 of 30 mutants and 1 of 20 in control survive |
+| open | global routing 1 track over the derated capacity (router DRC clean); `aclk` +12.8 ps (SS) and -11.1 ps (FF) off its `clk` partners; 3 of 30 mutants and 1 of 20 in control survive |
 
 Closed at this release: every mode's timing at all three corners, port budgets
 and skew, clock slew, electrical limits, DRC, LVS, equivalence, IR drop at all
 eight bump alignments, the outline goal, pin sides and lane order, the Vt mix,
 idle power, the scan chains, the scan flush, BIST on all 20 SRAMs, the
 unknown-output check, coverage and mutant scores. The
-[release notes](doc/release_notes.rst) list the known limitations.
+[release notes](doc/release_notes.rst) list the known limitations. Release 1.0
+was run 9's layout ([record](runs/release_1_0.rst)).
 
 ## RTL freeze
 
@@ -120,7 +122,8 @@ is unchanged since 46c67a7.
 
 The flow needs the installed sign-off command `signoff`, OpenROAD-flow-scripts
 at `$FLOW_HOME` with its ASAP7 platform, OpenROAD, Verilator, KLayout, g++,
-Python 3 with the packages in `requirements.txt` (for the fault coverage), and
+Python 3 with its venv module (`make fault-coverage` installs the packages in
+`requirements.txt` into `build/python`), and
 the team's synthesis, layout, simulation and equivalence tools, whose versions
 and roles are listed in [tools/README.rst](tools/README.rst).
 
