@@ -244,6 +244,11 @@ $(VENV)/installed: requirements.txt
 FAULT_LIBERTY := $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT SLVT, \
 	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
 FAULT_MACROS := $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram_256x128.lib fakeram7_256x32.lib)
+# The fault simulator's figures on the small netlists of tests/cases
+.PHONY: fault-coverage-cases
+fault-coverage-cases: $(VENV)/installed
+	$(VENV)/bin/python3 scripts/fault_coverage_test
+
 fault-coverage: $(RESULTS)/6_final.gds $(BUILD)/scan_chains.txt $(VENV)/installed
 	$(VENV)/bin/python3 scripts/fault_coverage --netlist $(RESULTS)/6_final.v --chains $(BUILD)/scan_chains.txt \
 		$(addprefix --liberty ,$(FAULT_LIBERTY)) $(addprefix --macro-liberty ,$(FAULT_MACROS)) \

@@ -148,7 +148,7 @@ Each own check has a target that runs it on a bad input from `tests/cases/` and
 must fail (`scan-flush-bad`, `xcheck-bad`, `bist-netlist-bad`,
 `idle-power-cases`, `views-cases`, `checks-cases` for the floorplan,
 utilization, cell-mix, port-buffer, scan and clock checks, and
-`scripts/fault_coverage_test`).
+`fault-coverage-cases`).
 
 Build results go to `build/`, which may be a link to a cache folder. A stage is
 redone when the content of its inputs changes.
