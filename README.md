@@ -37,8 +37,9 @@ group is 0.5 against the required 1.0, and global routing ends 1 track over
 the derated capacity, with the detailed router clean. The figures below come
 from run 11 ([record](runs/r11_final_grid.rst)); [runs/](runs/index.rst) has
 every run and [tools/](tools/README.rst) the tools. `.ci/run` passed 13 of 13
-steps on a clean clone of commit 9a0af09 with an empty HOME, in 42 minutes at 8
-threads (`CI_THREADS=8`).
+steps on a clean clone of commit 289f9dc with an empty HOME, in 48 minutes at 8
+threads (`CI_THREADS=8`); the later commits add a make target for the fault
+simulator's own cases, which CI does not call, and change documents.
 
 ## Release 1.1
 
