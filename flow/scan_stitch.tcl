@@ -31,17 +31,22 @@ foreach inst [$block getInsts] {
   dict lappend flops $clock [list {*}[salu_centre $inst] $inst [salu_clock_driver $inst]]
 }
 
-# Places are ranked on a serpentine over strips of equal width, west to east, south to north in
-# even strips and back in odd ones. Flops behind one clock gate are stitched in a row, in that
-# rank, because each gate's branch of the tree arrives at its own time and a shift path between
-# branches needs hold buffers. Gates follow each other in the rank of their flops' centre, first
-# those of clk and then those of aclk. The order is cut into chains of equal length, so only one
-# chain passes from clk to aclk.
+# Places are ranked on a serpentine over strips about two scan flops wide, west to east, south
+# to north in even strips and back in odd ones. The chains are stitched after placement, and in
+# strips as wide as a chain's share of the die each step jumped sideways across the strip, which
+# put most of the scan wire on the horizontal layers, in the crowded band above the SRAMs too.
+# In narrow strips the steps run north and south on the vertical layers. Flops behind one clock
+# gate are stitched in a row, in that rank, because each gate's branch of the tree arrives at its
+# own time and a shift path between branches needs hold buffers. Gates follow each other in the
+# rank of their flops' centre, first those of clk and then those of aclk. The order is cut into
+# chains of equal length, so only one chain passes from clk to aclk.
 set die [$block getDieArea]
-set strip_width [expr {([$die xMax] - [$die xMin]) / double($chain_count)}]
+set flop_width [[$db findMaster SDFHx1_ASAP7_75t_L] getWidth]
+set strip_count [expr {int(round(([$die xMax] - [$die xMin]) / (2.0 * $flop_width)))}]
+set strip_width [expr {([$die xMax] - [$die xMin]) / double($strip_count)}]
 
 # Hooks run inside a procedure, so the strip geometry goes to the global namespace for salu_rank.
-set ::salu_strips [list [$die xMin] [$die yMin] [expr {[$die yMax] - [$die yMin]}] $strip_width $chain_count]
+set ::salu_strips [list [$die xMin] [$die yMin] [expr {[$die yMax] - [$die yMin]}] $strip_width $strip_count]
 
 proc salu_rank {x y} {
   lassign $::salu_strips x_min y_min height strip_width count
