@@ -69,6 +69,10 @@ export HOLD_SLACK_MARGIN = 10
 export POST_GLOBAL_ROUTE_TCL = flow/route_check.tcl
 export SALU_GRT_SETUP_LIMIT = -20
 
+# Detailed routing; the cells under a violation that the router leaves are moved apart and
+# their nets routed again
+export POST_DETAIL_ROUTE_TCL = flow/route_repair.tcl
+
 # Post-route ECO: repair on extracted parasitics at both corners, margins in ps. Sign-off's own
 # extraction has read setup up to 10 ps and hold up to 1 ps off the flow's, so the ECO keeps
 # 10 ps of setup and 5 ps of hold in hand.
