@@ -19,6 +19,7 @@ Run   Stage reached              Cells     WNS ps   TNS ns    Hold    Overflow D
 8     GDS, whole sign-off        83,204    +11.5    0         +8.9    705      0     42,562 cells
 9     GDS, whole sign-off        86,556    +20.5    0         +9.0    3        0     42,838 cells
 11    GDS, whole sign-off        86,556    +24.6    0         +9.8    1        0     42,456 cells
+12    GDS, whole sign-off        86,556    +25.7    0         +9.4    1        0     42,383 cells
 ===== ========================== ========= ======== ========= ======= ======== ===== ============
 
 Hold counts marked v are violating endpoints with ideal clocks before any hold
@@ -43,6 +44,9 @@ Records:
   overflow, which sits where the detector's nets converge; run 9's settings stay
 - `Run 11 <r11_final_grid.rst>`_: single M6 straps north of the SRAMs with denser M7 straps; the
   last track over the derated capacity and the attempts against it
+- `Run 12 <r12_scan_order.rst>`_: scan chains stitched in strips two flops wide, so that their
+  steps run on the vertical layers; a route-stage hook that moves apart the cells under a
+  router violation
 - `Release 1.0 <release_1_0.rst>`_: run 9's layout rebuilt from a clean clone of d55a906,
   sign-off and the release bars
 - `Release 1.1 <release_1_1.rst>`_: run 11's layout rebuilt from a clean clone of 09b27bf on a
