@@ -34,12 +34,12 @@ clock gates and lockup latches left out), as ``make clocks`` reports it on the
 routed layout with its extracted parasitics.
 
 ============================================== ======================= ======================= =======================
-Figure (run 11)                                SS (ps)                 TT (ps)                 FF (ps)
+Figure (run 12)                                SS (ps)                 TT (ps)                 FF (ps)
 ============================================== ======================= ======================= =======================
-``clk`` mean insertion delay                   372.9                   275.9                   222.0
-``clk`` earliest to latest register            354.7 to 390.8          262.6 to 294.1          209.3 to 240.1
-``aclk`` mean insertion delay                  385.5                   277.5                   214.2
-``aclk`` less ``clk``, crossing registers      +12.8                   -0.2                    -11.1
+``clk`` mean insertion delay                   389.5                   287.9                   231.2
+``clk`` earliest to latest register            370.1 to 407.6          275.0 to 305.1          220.7 to 248.0
+``aclk`` mean insertion delay                  404.3                   291.2                   224.7
+``aclk`` less ``clk``, crossing registers      +21.0                   +4.7                    -7.6
 ============================================== ======================= ======================= =======================
 
 The SRAM clocks are built to arrive ahead of the register tree (Floorplan and
@@ -247,18 +247,18 @@ down to the cells, so the chip's package, bumps and grid above them must fit in
 what the block leaves of the 2.4%.
 
 ============================================ ====================================================
-Figure (run 11)                              Value
+Figure (run 12)                              Value
 ============================================ ====================================================
-estimate at the clock tree stage, worst of   2.03% on VDD, first VDD bump at (75, 25) um
+estimate at the clock tree stage, worst of   2.07% on VSS, first VDD bump at (25, 25) um
 the eight alignments
-sign-off, each of the eight alignments       1.58% to 1.90% on VDD, 1.27% to 1.40% on VSS
-sign-off, worst alignment                    1.90% (13.3 mV) on VDD, first VDD bump at (75, 25) um
+sign-off, each of the eight alignments       1.48% to 1.83% on VDD, 1.44% to 1.54% on VSS
+sign-off, worst alignment                    1.83% (12.8 mV) on VDD, first VDD bump at (75, 25) um
 ============================================ ====================================================
 
 The grid is signed off for every alignment of the 50 um bump array, that is a
 first VDD bump anywhere on the 25 um steps from (0, 0) to (75, 25) um, which
-covers all alignments (the runs record of run 11 has the table). The block
-therefore leaves 0.50 points of the 2.4% (3.5 mV) to the chip's levels.
+covers all alignments (the runs record of run 12 has the table). The block
+therefore leaves 0.57 points of the 2.4% (4.0 mV) to the chip's levels.
 
 Both figures are estimates, because they rest on the SRAMs' assumed power.
 
@@ -268,8 +268,8 @@ Power
 ================================================= ===========================================================
 Figure                                            Value
 ================================================= ===========================================================
-whole block at the workload (estimate)            224.9 mW (sign-off, run 11)
-standard cells at the workload and idle           94.14 mW and 5.81 mW, 6.2% (run 11)
+whole block at the workload (estimate)            224.4 mW (sign-off, run 12)
+standard cells at the workload and idle           93.49 mW and 5.83 mW, 6.2% (run 12)
 ================================================= ===========================================================
 
 The workload is sustained non-uniform issue with all banks reading. The SRAMs
@@ -305,7 +305,7 @@ reset synchronizers are on no chain. The shift settings in the table are those
 of the gate-level shift simulation that checks every chain.
 
 A load or unload takes as many shift cycles as the longest chain has flops, 1,688
-on the layout of run 11, which is 16.9 us at 10 ns.
+on the layout of run 12, which is 16.9 us at 10 ns.
 
 SRAM collars in scan
 --------------------
@@ -327,7 +327,7 @@ Scan chain definitions
 ``make scan`` traces the 16 chains on the routed layout and writes their
 definitions to ``scan_chains.txt``. Chain ``i`` runs from ``scan_in[i]`` to
 ``scan_out[i]``. Their lengths differ by at most 1%, 1,687 or 1,688 flops on the
-layout of run 11, and one of them passes from ``clk`` to ``aclk`` through a lockup latch. The file
+layout of run 12, and one of them passes from ``clk`` to ``aclk`` through a lockup latch. The file
 is plain text in which a line starting with ``#`` is a comment. Its header
 explains the columns and lists each chain's clocks and lockup latches, for example
 ``chain 15: clk flops 1 to 1600, lockup latch scan_lockup_0 on clk after flop
@@ -478,13 +478,13 @@ The sign-off configuration keeps its open items in its pending list. At this
 release it holds two, and two more items are known:
 
 ======================================== ============================================= ===============================================
-Item                                     Figure (run 11)                               What it means for integration
+Item                                     Figure (run 12)                               What it means for integration
 ======================================== ============================================= ===============================================
 issue rate with masks that split a lane  0.5 instruction a cycle into one bank,        such a stream is held back by ``sched_ready``
 group                                    against 1.0                                   to half the rate (specification, Throughput)
 global routing overflow                  1 track over the derated capacity, router     none, the routed layout is DRC clean
                                          DRC clean
-``aclk`` against its ``clk`` partners    +12.8 ps at SS, -11.1 ps at FF                included in the views and signed off, the chip
+``aclk`` against its ``clk`` partners    +21.0 ps at SS, -7.6 ps at FF                 included in the views and signed off, the chip
                                                                                        must keep its own ``aclk`` to ``clk`` offset
                                                                                        within the crossings' slack (see ``aclk`` at
                                                                                        its pin)

@@ -60,8 +60,8 @@ If synthesis had to keep every register, the total would grow by about 5% to
 102,000, still below the 110,000 cells up to which one level can be signed off.
 ``LANES`` = 8 was the fallback for a count above that. Synthesis came in well
 below the estimate, and the block keeps 16 lanes. After layout the block has
-106,849 standard cells without fill, 4,178 of them hold buffers (run 11; run 9:
-105,903 and 3,081).
+105,275 standard cells without fill, 2,841 of them hold buffers (run 12; run 11:
+106,849 and 4,178; run 9: 105,903 and 3,081).
 
 The one RTL change after the freeze moved the collars' scan capture to the macro
 pins (specification, Scan). It added 3,352 cells and took the area with the
@@ -381,7 +381,8 @@ few hundred control flops. As an estimate at the typical corner, that is about
 leakage the idle power is near 4% of full load. Gates at the leaves would leave
 about 40% of the tree (some 10 mW) running, which with leakage exceeds 15%.
 ``make idle-power`` measured 5.14 mW against 95.38 mW at full load in run 9,
-or 5.4%, and 5.81 mW against 94.14 mW in run 11, or 6.2%.
+or 5.4%, 5.81 mW against 94.14 mW in run 11, and 5.83 mW against 93.49 mW in
+run 12, both 6.2%.
 
 ``aclk``, ``tck`` and scan
 --------------------------
@@ -394,7 +395,8 @@ registers arrive no more than 8 ps ahead of the mean of their ``clk`` partners
 at SS on the placement estimate. In run 9 that took 17 cells and left ``aclk`` +2.3 ps off
 its 147 partners there. After routing it sits +23.3 ps off at SS and -8.2 ps at
 FF, because the delay cells scale with the corner more than the wire of the
-``clk`` tree does, and 121 hold buffers pad the crossing paths.
+``clk`` tree does, and 121 hold buffers pad the crossing paths. In run 12 the
+offset is +21.0 ps at SS and -7.6 ps at FF, with 136 hold buffers.
 
 ``tck`` has a small tree for the TAP near the east edge. The TAP flops are
 reset by ``trst_n`` and are not on a scan chain, and the BIST start and done bits
@@ -403,10 +405,14 @@ cross through two-stage synchronizers.
 In scan shift the tester drives ``clk`` and ``aclk`` in phase at 10 ns. The 16
 chains are stitched in placement order after global placement, kept within one
 gate's subtree where the order allows, and a lockup latch sits wherever a chain
-passes between ``clk`` and ``aclk``. Shift hold across subtrees is left to the
-flow's hold repair, which spent 226 buffers on it in run 9. No chain ends on the
-first stage of a synchronizer. In run 9 the chains hold 1,687 or 1,688 flops
-each, with one lockup latch.
+passes between ``clk`` and ``aclk``. The order runs north and south along strips
+two scan flops wide (2.7 um), so that a chain's steps use the vertical layers,
+which have room, and not the horizontal ones, which the datapath above the SRAMs
+fills. Up to run 11 the strips were 29 um wide, and the chains put about 137 mm
+of wire east and west. Shift hold across subtrees is left to the flow's hold
+repair, which spent 226 buffers on it in run 9 and 120 in run 12. No chain ends
+on the first stage of a synchronizer. The chains hold 1,687 or 1,688 flops each,
+with one lockup latch.
 
 Power grid and IR drop
 ======================
@@ -446,7 +452,7 @@ The workload's power is about 140 mW (an estimate). The SRAMs take 70 mW at the
 assumed 4 mW for each ``fakeram_256x128`` and 1.5 mW for each
 ``fakeram7_256x32``, and the cells about 70 mW. That is 2.1 W/mm2 over the
 outline and 200 mA on each rail. Sign-off's power check put the workload at
-226.5 mW in run 9 and 224.9 mW in run 11, also an estimate because it takes the SRAMs at their assumed
+226.5 mW in run 9, 224.9 mW in run 11 and 224.4 mW in run 12, also an estimate because it takes the SRAMs at their assumed
 power (in run 8, 134.4 mW of its 222.8 mW were the SRAMs).
 
 The bumps
@@ -479,7 +485,8 @@ alternating VDD and VSS. Each rail then has a third of each layer. M7 straps of
 0.544 um every 3.2 um for each rail join the mesh to the M6 straps over the
 cell rows and macros. Up to run 9 they stood every 12.8 um, because M7 also
 carries signals, but they now make up for the M6 straps left out north of the
-SRAMs. M7 is the least used signal layer (16% of its capacity in run 11).
+SRAMs. M7 is the least used signal layer (16% of its capacity in run 11, 18%
+in run 12).
 
 The IR estimate (``make ir``) runs after the clock tree, because before it each
 clock gate carries its whole gated net alone and shows a hot spot that the tree
@@ -506,7 +513,9 @@ Sign-off's ir check takes the same pads (``scripts/bump_sources`` writes them
 into ``signoff/bumps.toml``). ``make ir-alignments`` runs it at each of the eight
 offsets, each run on its own, and ``signoff/bumps.toml`` holds the offset that
 sign-off found worst, so that every whole sign-off run judges that one. In runs
-9 and 11 all eight pass. The estimate read up to 0.2 points low in run 9 and
+9, 11 and 12 all eight pass; run 12, on run 11's grid, read 1.83% on VDD at
+(75, 25) um, again the worst of the eight, where the estimate read 2.07% on VSS
+at (25, 25) um. The estimate read up to 0.2 points low in run 9 and
 0.13 points high in run 11, and ranked the offsets differently in run 9, which is
 why the choice follows sign-off's figures. Every
 drop figure here rests on the SRAMs' assumed power and is an estimate.
@@ -535,37 +544,48 @@ because legalization would count the well taps under them as misplaced.
 
 Hold repair may use the HB delay cells (``HB1xp67`` to ``HB4xp67``), which pad a
 path with one cell instead of a string of small buffers. The layout carried
-6,216 hold buffers in run 8, 3,081 in run 9 and 4,178 in run 11, where about
-1,200 of them sit on lane outputs whose hold reads 60 ps or more after routing.
-Those come from the repair after global routing, which pads ends that meet hold
-only narrowly as an allowance for coupling and variation.
+6,216 hold buffers in run 8, 3,081 in run 9, 4,178 in run 11 and 2,841 in run
+12. In run 11 about 1,200 of them sat on lane outputs whose hold reads 60 ps or
+more after routing. Those came from the repair after global routing, which pads
+ends that meet hold only narrowly as an allowance for coupling and variation. In
+run 12 that repair found no lane output under its margin and padded none.
 
 Global routing left 705 tracks over the derated capacity in run 8, 3 in run 9
-and 1 in run 11, and the router reported no violations in any of them. The
-overflow lies in the band (y = 118 to 145 um) that holds the dense datapath
-above the SRAMs: the detector registers of every group and the logic that
-combines them in the centre, the collector entries, and the result slots (16 of
-128 bits in each group). The rows of the M6 straps in that band have about half
-the horizontal tracks of the others, and run 11's one track is in such a row
-(x = 104 um, y = 127 um), beside a via stack. The router ends its rounds once
-every edge over the derated capacity still has free tracks, with the overflow
-still falling from round to round, and no setting of its own made it go on. Other placement seeds of the same settings leave 5 to 12 tracks, so the
-figure depends on the draw. Run 10 and run 11 record the trials against it.
+and 1 in runs 11 and 12. Up to run 11 the overflow lay in the band (y = 118 to
+145 um) that holds the dense datapath above the SRAMs: the detector registers of
+every group and the logic that combines them in the centre, the collector
+entries, the crossbar, and the result slots (16 of 128 bits in each group). The
+rows of the M6 straps in that band have about half the horizontal tracks of the
+others, and run 11's one track was in such a row (x = 104 um, y = 127 um). Over a
+quarter of the horizontal wires across that spot were scan steps, which the
+chains of run 12 no longer put there. Run 12's track lies over the top corner of
+an SRAM beside its read pins, where only M6 runs horizontally. The router ends
+its rounds once every edge over the derated capacity still has free tracks, with
+the overflow still falling from round to round, and no setting of its own made
+it go on. Other placement seeds of the same settings leave 1, 0 and 1 tracks
+(run 11's: 5, 5 and 12), so the figure depends on the draw. Runs 10 to 12 record
+the trials against it.
+
+Where the router leaves a violation after detailed routing, a hook moves the
+cells under it apart by two free sites on each side, with every other cell held,
+and routes their nets again. In run 12 it cleared one M2 short over three
+abutting five-input cells of the crossbar in one round.
 
 After detailed routing, the post-route ECO (``make eco``) repairs setup, hold and
 the electrical limits on extracted parasitics at SS and FF, and routes only the
 nets that it touched. It keeps 10 ps of setup and 5 ps of hold in hand, because
 sign-off's own extraction has read setup up to 10 ps and hold up to 1 ps away
 from the flow's. In run 9 the ECO added 171 cells, resized 4 and rerouted 314
-nets, in run 11 it added 117 cells and rerouted 215 nets, and each time the
-router again reported no violations.
+nets, in run 11 it added 117 cells and rerouted 215 nets, in run 12 it added
+152 cells, resized 1 and rerouted 258 nets, and each time the router again
+reported no violations.
 
-========================== ============== ============= ============== =============
-Worst slack (flow)         Run 9, before  Run 9, after  Run 11, before Run 11, after
-========================== ============== ============= ============== =============
-setup at SS                -6.7 ps        +20.5 ps      +24.6 ps       +24.6 ps
-hold at FF                 +1.4 ps        +9.3 ps       +1.0 ps        +10.0 ps
-========================== ============== ============= ============== =============
+========================== ============== ============= ============== ============= ============== =============
+Worst slack (flow)         Run 9, before  Run 9, after  Run 11, before Run 11, after  Run 12, before Run 12, after
+========================== ============== ============= ============== ============= ============== =============
+setup at SS                -6.7 ps        +20.5 ps      +24.6 ps       +24.6 ps      +25.7 ps       +25.7 ps
+hold at FF                 +1.4 ps        +9.3 ps       +1.0 ps        +10.0 ps      +0.7 ps        +9.6 ps
+========================== ============== ============= ============== ============= ============== =============
 
 Checks
 ======
