@@ -51,5 +51,7 @@ Records:
   sign-off and the release bars
 - `Release 1.1 <release_1_1.rst>`_: run 11's layout rebuilt from a clean clone of 09b27bf on a
   new machine, the release bars and every own check
+- `Release 1.2 <release_1_2.rst>`_: run 12's layout, the release bars on the build of its
+  sign-off run
 - `Run 9, test simulation <r09_test_simulation.rst>`_: BIST with planted SRAM faults, scan
   flush through every chain and unknown outputs after reset, on the final netlist

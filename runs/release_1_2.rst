@@ -1,0 +1,61 @@
+Release 1.2: run 12's layout with the release bars
+==================================================
+
+Release 1.2 is the layout of run 12. ``make signoff SIGNOFF_FLAGS=--record`` on
+a clean clone of commit a5ad040, with an empty build folder and an empty HOME,
+built it, passed the whole sign-off run with 27 checks and every own check, and
+recorded the figures in ``runs/signoff.csv`` (run 12 record). ``make release``
+then ran the sign-off command's release bars on the same build, against those
+figures.
+
+Release bars
+------------
+
+``make release THREADS=8`` found the layout up to date and ran the sign-off
+command with ``--release`` (four threads), from 23:07 to 00:59 (113
+minutes), beside a run of ``.ci/run`` and sign-off's ir check at the bump
+alignments on other builds:
+
+.. code-block:: text
+
+   PASS  slack        84 of 84 items passed, 2171 s
+   PASS  ir           2 of 2 items passed, 3349 s
+   PASS  drc          3 of 3 items passed, 6041 s
+   PASS  mutants      2 of 2 items passed, 6385 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS salu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Its figures equal run 12's: setup +28.5 ps and hold +9.4 ps over every mode and
+corner, 224.4 mW at the workload (SRAMs at their assumed power), 18,507 um2 of
+cells, 1.385 m of wire, 71,806 um2 of die against the goal of 71,806 um2.
+
+Own checks
+----------
+
+The own checks ran on the same build at the end of ``make signoff``, and their
+results are in the run 12 record: floorplan 13 of 13, eqcheck exit 0, clock
+report, SLVT share 7.0%, scan chains, port buffers, the shift through all 16
+chains (no mismatch in 59,400 bits), no unknown control output after reset on
+the RTL and the netlist, BIST with a fault planted in each SRAM in turn (21 of
+21), idle power 6.2% of full load, the views (12 of 12) and the scan fault
+coverage (96.82% of the testable faults).
+
+What the verdicts leave out
+---------------------------
+
+The lock comparison is not applicable in a clone that has no locked limits
+beside it; it passed on the working checkout. The project's own open items in
+``signoff/pending`` are not among the sign-off command's items, and they stay
+open at this release:
+
+======================================= ============================================================
+Item                                    Figure
+======================================= ============================================================
+issue rate with masks that split a lane 0.5 instruction a cycle into one bank against 1.0, a miss
+group                                   against the throughput requirement
+global routing overflow                 1 track over the derated capacity, router DRC clean
+======================================= ============================================================
+
+Three of thirty mutants (one of twenty in control logic) survive the sign-off
+bench, as in runs 9 and 11.

@@ -19,49 +19,53 @@ routing; the right one marks the gcell edges that global routing left over its
 derated capacity (1 track, over the top corner of an SRAM in the left third).
 Both are from run 12, the layout of commit a5ad040.
 
-**Status: run 12, SIGNOFF PASS, but not signed off at the throughput target
-for masks that split a lane group, and global routing ends 1 track over the
-derated capacity.** One `make signoff SIGNOFF_FLAGS=--record` run from a clean
-clone of commit a5ad040, with an empty build folder and HOME, built the layout
-of run 12 and ended in SIGNOFF PASS with 27 checks, including the outline goal.
-Every own check of what the command does not measure passed on the same build
-(floorplan, equivalence, clocks, cell mix, scan, port buffers, scan flush,
-unknown outputs, BIST, idle power, views and fault coverage). Every mode closes
-at the slow, typical and fast corners, the GDS is DRC- and LVS-clean, the final
-netlist is proved equal to the RTL, and the IR check passes at every alignment
-of the bump array. Run 12 differs from run 11 in the order of the scan chains,
-which now step north and south in strips two flops wide instead of zigzagging
-across strips of 29 um, and in a route-stage hook that moves apart the cells
-under any violation that the router leaves; the netlist, floorplan, grid and
-placement are run 11's. Two own items stay open in
-[signoff/pending](signoff/pending): the issue rate with masks that split a lane
-group is 0.5 against the required 1.0, and global routing ends 1 track over
-the derated capacity, with the detailed router clean. The figures below come
-from run 12 ([record](runs/r12_scan_order.rst)); [runs/](runs/index.rst) has
-every run and [tools/](tools/README.rst) the tools. `.ci/run` passed 13 of 13
-steps on a clean clone of commit 5564880 with an empty HOME, in 47 minutes at 8
-threads (`CI_THREADS=8`); the later commits change documents only.
+**Status: release 1.2, run 12. SIGNOFF PASS with the release bars, but not
+signed off at the throughput target for masks that split a lane group, and
+global routing ends 1 track over the derated capacity.** One `make signoff
+SIGNOFF_FLAGS=--record` run from a clean clone of commit a5ad040, with an empty
+build folder and HOME, built the layout of run 12 and ended in SIGNOFF PASS with
+27 checks, including the outline goal, and `make release` on the same build
+passed the release bars with 28 checks, including the comparison with the
+recorded figures. Every own check of what the command does not measure passed
+on the same build (floorplan, equivalence, clocks, cell mix, scan, port
+buffers, scan flush, unknown outputs, BIST, idle power, views and fault
+coverage). Every mode closes at the slow, typical and fast corners, the GDS is
+DRC- and LVS-clean, the final netlist is proved equal to the RTL, and the IR
+check passes at every alignment of the bump array. Run 12 differs from run 11 in
+the order of the scan chains, which now step north and south along strips two
+flops wide instead of running back and forth across strips of 29 um, and in a
+route-stage hook that moves apart the cells under any violation that the router
+leaves. The netlist, floorplan, grid and global placement are run 11's. Two own
+items stay open in [signoff/pending](signoff/pending): the issue rate with masks
+that split a lane group is 0.5 against the required 1.0, and global routing ends
+1 track over the derated capacity, with the detailed router clean. The figures
+below come from run 12 ([record](runs/r12_scan_order.rst));
+[runs/](runs/index.rst) has every run and [tools/](tools/README.rst) the tools.
+`.ci/run` passed 13 of 13 steps on a clean clone of commit 5564880 with an empty
+HOME, in 47 minutes at 8 threads (`CI_THREADS=8`); the later commits change
+documents only.
 
-## Release 1.1
+## Release 1.2
 
 | Item | Value |
 |---|---|
-| commit | 09b27bf (later commits change documents and the fault coverage's package install only) |
-| build | clean clone, empty build folder and HOME, `make release`, then every own check on the same build ([record](runs/release_1_1.rst)); run 11's `make signoff SIGNOFF_FLAGS=--record` on commit 53b731a recorded the figures |
-| layout | run 11 ([record](runs/r11_final_grid.rst)), rebuilt with the same results |
-| sign-off | SIGNOFF PASS, 27 checks (run 11); release bars SIGNOFF PASS, 28 checks |
+| commit | a5ad040 (later commits change documents only) |
+| build | clean clone, empty build folder and HOME, `make signoff SIGNOFF_FLAGS=--record` with every own check, then `make release` on the same build ([record](runs/release_1_2.rst)) |
+| layout | run 12 ([record](runs/r12_scan_order.rst)) |
+| sign-off | SIGNOFF PASS, 27 checks; release bars SIGNOFF PASS, 28 checks |
 | own checks | all passed |
-| hand-off views | `make views`: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, one SDC per mode, 12 of 12 checks passed; scan chain definitions from `make scan`; BIST and scan simulation results in the [release record](runs/release_1_1.rst) |
+| hand-off views | `make views`: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, one SDC per mode, 12 of 12 checks passed; scan chain definitions from `make scan`; BIST and scan simulation results in the [run 12 record](runs/r12_scan_order.rst) |
 | not signed off at | the throughput target with masks that split a lane group: 0.5 instruction a cycle into one bank against 1.0 |
-| open | global routing 1 track over the derated capacity (router DRC clean); `aclk` +12.8 ps (SS) and -11.1 ps (FF) off its `clk` partners; 3 of 30 mutants and 1 of 20 in control survive |
+| open | global routing 1 track over the derated capacity (router DRC clean); `aclk` +21.0 ps (SS) and -7.6 ps (FF) off its `clk` partners; 3 of 30 mutants and 1 of 20 in control survive |
 
 Closed at this release: every mode's timing at all three corners, port budgets
 and skew, clock slew, electrical limits, DRC, LVS, equivalence, IR drop at all
 eight bump alignments, the outline goal, pin sides and lane order, the Vt mix,
 idle power, the scan chains, the scan flush, BIST on all 20 SRAMs, the
 unknown-output check, coverage and mutant scores. The
-[release notes](doc/release_notes.rst) list the known limitations. Release 1.0
-was run 9's layout ([record](runs/release_1_0.rst)).
+[release notes](doc/release_notes.rst) list the known limitations. Release 1.1
+was run 11's layout ([record](runs/release_1_1.rst)), and release 1.0 run 9's
+([record](runs/release_1_0.rst)).
 
 ## RTL freeze
 
