@@ -13,8 +13,8 @@ Release bars
 
 ``make release THREADS=8`` found the layout up to date and ran the sign-off
 command with ``--release`` (four threads), from 23:07 to 00:59 (113
-minutes), beside a run of ``.ci/run`` and sign-off's ir check at the bump
-alignments on other builds:
+minutes), for its first half hour beside a run of ``.ci/run`` on another
+clone:
 
 .. code-block:: text
 
