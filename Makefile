@@ -17,7 +17,7 @@ PLACE_INPUTS = $(RESULTS)/2_floorplan.def $(SDC_FILES) flow/config.mk tools/flow
 	flow/scan_stitch.tcl
 CTS_INPUTS = $(RESULTS)/3_place.def $(SDC_FILES) flow/config.mk tools/flow.mk flow/clock_tree.tcl flow/clock_repair.tcl
 GRT_INPUTS = $(RESULTS)/4_cts.def flow/config.mk tools/flow.mk flow/route_check.tcl
-ROUTE_INPUTS = $(RESULTS)/5_1_grt.def flow/config.mk tools/flow.mk flow/route_repair.tcl
+ROUTE_INPUTS = $(RESULTS)/5_1_grt.def $(RESULTS)/route.guide flow/config.mk tools/flow.mk flow/route_repair.tcl
 ECO_INPUTS = $(RESULTS)/5_route_pre_eco.def flow/config.mk tools/flow.mk flow/eco.tcl
 FINAL_INPUTS = $(RESULTS)/5_route.def flow/config.mk tools/flow.mk flow/final_report.tcl flow/final_timing.tcl
 
