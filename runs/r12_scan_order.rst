@@ -129,7 +129,7 @@ Class                       Run 11       Run 12
 =========================== ============ ============
 output ports (lane)         1,692        0
 input ports (lane)          1,234        1,181
-functional D within clk     364          0
+functional D within clk     364          869
 scan shift across subtrees  280          120
 scan shift within a subtree 254          205
 input ports (axi)           120          123
@@ -145,9 +145,12 @@ total                       4,178        2,841
 Both columns come from ``make hold-classes``, run 11's on the build of release
 1.1. In run 11 the lane outputs' buffers came from the padding after global
 routing (its record), and this time that repair found no lane output under its
-margin. The functional paths within ``clk`` lost their buffers as well, the
-shift paths across subtrees need fewer and the crossings between ``clk`` and
-``aclk`` more. We have not traced these classes path by path.
+margin. The functional paths within ``clk`` need more buffers (869 against
+364), the shift paths across subtrees fewer and the crossings between ``clk``
+and ``aclk`` more. We have not traced these classes path by path. This table
+first gave 0 for the functional paths within ``clk``, a copying error that
+run 13's record found; ``make hold-classes`` on this run's build gives 869, and
+the column now adds up to its total.
 
 Worst paths
 -----------
