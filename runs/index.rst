@@ -20,6 +20,7 @@ Run   Stage reached              Cells     WNS ps   TNS ns    Hold    Overflow D
 9     GDS, whole sign-off        86,556    +20.5    0         +9.0    3        0     42,838 cells
 11    GDS, whole sign-off        86,556    +24.6    0         +9.8    1        0     42,456 cells
 12    GDS, whole sign-off        86,556    +25.7    0         +9.4    1        0     42,383 cells
+13    GDS, whole sign-off        86,556    +24.0    0         +9.4    0        0     42,383 cells
 ===== ========================== ========= ======== ========= ======= ======== ===== ============
 
 Hold counts marked v are violating endpoints with ideal clocks before any hold
@@ -47,6 +48,8 @@ Records:
 - `Run 12 <r12_scan_order.rst>`_: scan chains stitched in strips two flops wide, so that their
   steps run on the vertical layers; a route-stage hook that moves apart the cells under a
   router violation
+- `Run 13 <r13_route_edges.rst>`_: the hook after global routing moves the nets off any gcell edge that
+  the router leaves over its derated capacity; the first layout with none
 - `Release 1.0 <release_1_0.rst>`_: run 9's layout rebuilt from a clean clone of d55a906,
   sign-off and the release bars
 - `Release 1.1 <release_1_1.rst>`_: run 11's layout rebuilt from a clean clone of 09b27bf on a
