@@ -15,37 +15,38 @@ memory BIST on all 20 SRAMs and an IEEE 1149.1 TAP.
 
 The left picture shows the 20 SRAMs (green) along the south edge, the standard
 cells above and between them, and the M3/M6 straps of the grid, without signal
-routing; the right one marks the gcell edges that global routing left over its
-derated capacity (1 track, over the top corner of an SRAM in the left third).
-Both are from run 12, the layout of commit a5ad040.
+routing; the right one would mark every gcell edge that global routing left over
+its derated capacity, and shows none. Both are from run 13, the layout of commit
+17c5062.
 
-**Status: release 1.2, run 12. SIGNOFF PASS with the release bars, but not
-signed off at the throughput target for masks that split a lane group, and
-global routing ends 1 track over the derated capacity.** One `make signoff
-SIGNOFF_FLAGS=--record` run from a clean clone of commit a5ad040, with an empty
-build folder and HOME, built the layout of run 12 and ended in SIGNOFF PASS with
-27 checks, including the outline goal, and `make release` on the same build
-passed the release bars with 28 checks, including the comparison with the
-recorded figures. Every own check of what the command does not measure passed
-on the same build (floorplan, equivalence, clocks, cell mix, scan, port
-buffers, scan flush, unknown outputs, BIST, idle power, views and fault
-coverage). Every mode closes at the slow, typical and fast corners, the GDS is
-DRC- and LVS-clean, the final netlist is proved equal to the RTL, and the IR
-check passes at every alignment of the bump array. Run 12 differs from run 11 in
-the order of the scan chains, which now step north and south along strips two
-flops wide instead of running back and forth across strips of 29 um, and in a
-route-stage hook that moves apart the cells under any violation that the router
-leaves. The netlist, floorplan, grid and global placement are run 11's. Two own
-items stay open in [signoff/pending](signoff/pending): the issue rate with masks
-that split a lane group is 0.5 against the required 1.0, and global routing ends
-1 track over the derated capacity, with the detailed router clean. The figures
-below come from run 12 ([record](runs/r12_scan_order.rst));
-[runs/](runs/index.rst) has every run and [tools/](tools/README.rst) the tools.
-`.ci/run` passed 13 of 13 steps on a clean clone of commit 5564880 with an empty
-HOME, in 47 minutes at 8 threads (`CI_THREADS=8`); the later commits change
-documents only.
+**Status: run 13, SIGNOFF PASS with every own check, but not signed off at the
+throughput target for masks that split a lane group.** One `make signoff SIGNOFF_FLAGS=--record` run from a clean
+clone of commit b3b2b1d, with an empty build folder and HOME, built the layout of
+run 13 and ended in SIGNOFF PASS with 27 checks, including the outline goal.
+Every own check of what the command does not measure passed on the same build
+(floorplan, equivalence, clocks, cell mix, scan, port buffers, scan flush,
+unknown outputs, BIST, idle power, views and fault coverage). Every mode closes
+at the slow, typical and fast corners, global routing leaves no gcell edge over
+its derated capacity, the GDS is DRC- and LVS-clean, the final netlist is proved
+equal to the RTL, and the IR check passes at every alignment of the bump array.
+Run 13 differs from run 12 in the hook after global routing, which now moves the
+nets off any edge that the router leaves over its derated capacity (one net in
+run 13), and the netlist, floorplan, grid, placement and clock tree are run
+12's. One own item stays open in [signoff/pending](signoff/pending): the issue
+rate with masks that split a lane group is 0.5 against the required 1.0. The
+release bars (`make release`) were not run on run 13, so release 1.2 (run 12's
+layout) is still the last release. The figures below come from run 13
+([record](runs/r13_route_edges.rst)); [runs/](runs/index.rst) has every run and
+[tools/](tools/README.rst) the tools.
+`.ci/run` passed 13 of 13 steps on a clean clone of commit d2378b5 with an empty
+HOME, in 40 minutes at 10 threads (`CI_THREADS=10`), and gave the same routed
+DEF as the sign-off run; the later commits change documents only.
 
 ## Release 1.2
+
+Release 1.2 is run 12's layout, whose global routing ended 1 track over the
+derated capacity. Run 13 changed only the routes of global routing that the hook
+moves and what follows from them.
 
 | Item | Value |
 |---|---|
@@ -56,16 +57,11 @@ documents only.
 | own checks | all passed |
 | hand-off views | `make views`: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, one SDC per mode, 12 of 12 checks passed; scan chain definitions from `make scan`; BIST and scan simulation results in the [run 12 record](runs/r12_scan_order.rst) |
 | not signed off at | the throughput target with masks that split a lane group: 0.5 instruction a cycle into one bank against 1.0 |
-| open | global routing 1 track over the derated capacity (router DRC clean); `aclk` +21.0 ps (SS) and -7.6 ps (FF) off its `clk` partners; 3 of 30 mutants and 1 of 20 in control survive |
+| open | global routing 1 track over the derated capacity (router DRC clean), closed in run 13; `aclk` +21.0 ps (SS) and -7.6 ps (FF) off its `clk` partners; 3 of 30 mutants and 1 of 20 in control survive |
 
-Closed at this release: every mode's timing at all three corners, port budgets
-and skew, clock slew, electrical limits, DRC, LVS, equivalence, IR drop at all
-eight bump alignments, the outline goal, pin sides and lane order, the Vt mix,
-idle power, the scan chains, the scan flush, BIST on all 20 SRAMs, the
-unknown-output check, coverage and mutant scores. The
-[release notes](doc/release_notes.rst) list the known limitations. Release 1.1
-was run 11's layout ([record](runs/release_1_1.rst)), and release 1.0 run 9's
-([record](runs/release_1_0.rst)).
+The [release notes](doc/release_notes.rst) list the known limitations. Release
+1.1 was run 11's layout ([record](runs/release_1_1.rst)), and release 1.0 run
+9's ([record](runs/release_1_0.rst)).
 
 ## RTL freeze
 
@@ -89,40 +85,39 @@ is unchanged since 46c67a7.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 740.7 ps | setup +28.5 ps, hold +9.4 ps (sign-off, every mode and corner) | 12 |
-| modes closed | func, capture, shift, bist | slack 84 of 84 items, electrical 25 of 25, clocks 44 of 44 | 12 |
+| core clock at SS, 0.63 V, 100 C | 740.7 ps | setup +29.7 ps, hold +9.4 ps (sign-off, every mode and corner) | 13 |
+| modes closed | func, capture, shift, bist | slack 84 of 84 items, electrical 25 of 25, clocks 44 of 44 | 13 |
 | issue rate, full masks | 1.0 | 1.000 (bench workload) | bench |
 | issue rate, split masks | 1.0 | 0.500 into one bank (open, see the specification) | bench |
 | operand latency | at most 6 cycles | 6 | bench |
-| synthesized cells | about 85,000 | 86,556 (105,275 after layout, 2,841 of them hold buffers) | 12 |
-| outline | 3:1, long side north, at 58% at the freeze | 464.13 x 154.71 um die (71,806 um2, the goal), 58.8% at the floorplan | 12 |
-| pin sides and lane order | as planned | pass (own floorplan check) | 12 |
-| port register skew | within 37 ps of the mean | lane -16.7 to +11.5 ps, sched -11.6 to +6.4, axi -0.8 to +0.4 (SS) | 12 |
-| clock skew and slew | slew at most 60 ps at typical | `clk` skew 37.5 / 30.0 / 27.3 ps, slew 32.5 / 24.2 / 20.6 ps at SS / TT / FF | 12 |
-| SLVT share | at most 28% | 7.0% | 12 |
-| scan chains | 16, lengths within 1%, lockups between clocks | 1,687 to 1,688 flops, one lockup latch | 12 |
-| scan shift simulation | every chain | 16 of 16 chains flushed on the final netlist, no mismatch in 59,400 bits | 12 |
-| scan fault coverage | none stated | 96.82% of the testable stuck-at faults, 86.64% of all 796,344 (own fault simulator) | 12 |
-| BIST on the final netlist | March C- on all 20 SRAMs | passes; a stuck cell planted in each SRAM in turn is reported on its own macro alone (21 of 21 cases) | 12 |
-| control outputs after reset | never unknown | none unknown on the RTL or the final netlist (four-state simulation) | 12 |
-| global routing | no overflow | 1 track over the derated capacity (open); router DRC clean after the route stage's hook | 12 |
-| DRC, LVS | clean | clean (sign-off) | 12 |
-| equivalence, final netlist against RTL | proved | proved (sign-off equiv and rtl, and the own equivalence step) | 12 |
-| coverage | 90% lines and branches | 99.5% lines, 93.9% branches | 12 |
-| mutants | 85% of all, 70% of control | 90% (27 of 30), 95% (19 of 20) | 12 |
-| IR drop | 2.4% at the workload | 1.83% (12.8 mV) on VDD at the worst of eight bump alignments, each judged by sign-off (estimate) | 12 |
-| power at the workload | none | 224.4 mW (estimate, SRAMs at their assumed power) | 12 |
-| idle power | standard cells within 15% of full load | 5.83 mW against 93.49 mW, 6.2% (own measurement) | 12 |
+| synthesized cells | about 85,000 | 86,556 (105,264 after layout, 2,830 of them hold buffers) | 13 |
+| outline | 3:1, long side north, at 58% at the freeze | 464.13 x 154.71 um die (71,806 um2, the goal), 58.8% at the floorplan | 13 |
+| pin sides and lane order | as planned | pass (own floorplan check) | 13 |
+| port register skew | within 37 ps of the mean | lane -17.2 to +11.6 ps, sched -11.3 to +7.2, axi -0.8 to +0.4 (SS) | 13 |
+| clock skew and slew | slew at most 60 ps at typical | `clk` skew 38.0 / 30.3 / 28.2 ps, slew 32.5 / 24.2 / 20.5 ps at SS / TT / FF | 13 |
+| SLVT share | at most 28% | 7.0% | 13 |
+| scan chains | 16, lengths within 1%, lockups between clocks | 1,687 to 1,688 flops, one lockup latch | 13 |
+| scan shift simulation | every chain | 16 of 16 chains flushed on the final netlist, no mismatch in 59,400 bits | 13 |
+| scan fault coverage | none stated | 96.82% of the testable stuck-at faults, 86.64% of all 796,320 (own fault simulator) | 13 |
+| BIST on the final netlist | March C- on all 20 SRAMs | passes; a stuck cell planted in each SRAM in turn is reported on its own macro alone (21 of 21 cases) | 13 |
+| control outputs after reset | never unknown | none unknown on the RTL or the final netlist (four-state simulation) | 13 |
+| global routing | no overflow | no gcell edge over its derated capacity (1 track before the hook after global routing moved one net); router DRC clean | 13 |
+| DRC, LVS | clean | clean (sign-off) | 13 |
+| equivalence, final netlist against RTL | proved | proved (sign-off equiv and rtl, and the own equivalence step) | 13 |
+| coverage | 90% lines and branches | 99.5% lines, 93.9% branches | 13 |
+| mutants | 85% of all, 70% of control | 90% (27 of 30), 95% (19 of 20) | 13 |
+| IR drop | 2.4% at the workload | 1.83% (12.8 mV) on VDD at the worst of eight bump alignments, each judged by sign-off (estimate) | 13 |
+| power at the workload | none | 224.4 mW (estimate, SRAMs at their assumed power) | 13 |
+| idle power | standard cells within 15% of full load | 5.83 mW against 93.50 mW, 6.2% (own measurement) | 13 |
 
 ## Open items
 
 | Item | Figure | Cause |
 |---|---|---|
 | issue rate with masks that split a lane group | 0.500 into one bank against 1.0 | single-port SRAMs without bit masks need a read and a write for each such write (specification, Throughput) |
-| global routing overflow | 1 track over the derated capacity (run 12; run 11: 1, run 9: 3, run 8: 705) | over the top corner of group 1's bank 2 SRAM beside its read pins, where only M6 runs horizontally and the read data to the crossbar cells above cross the macro's corner; the edge has free tracks and detailed routing is clean. The router ends its rounds once every edge over the derated capacity has free tracks, and no setting of its own made it go on. Five changes each took a share (M3 straps, placement density and screens, delay cells for hold, single M6 straps north of the SRAMs with denser M7, and scan chains that step north and south, which took 10% off the horizontal demand and left 1, 1, 0 and 1 tracks over four placement seeds against 1, 5, 5 and 12); of the other trials, the grids that reached 0 failed the IR limit, and a detector with half the wires to the centre, cell padding, rerouting the nets through the edge, straps centred on the router's gcell boundaries and smaller via stacks did not help ([run 10](runs/r10_overflow_trials.rst), [run 11](runs/r11_final_grid.rst), [run 12](runs/r12_scan_order.rst)). The flow keeps its placement seed |
 | surviving mutants | 3 of 30 in all, 1 of 20 in control | two keep an SRAM pair's clock gate open and are caught by `make bench`'s probes only; one differs only within a reset, one only in the first edge after a power-up in scan mode (run 9 record) |
-| `aclk` against its `clk` partners | +21.0 ps at SS, -7.6 ps at FF (run 12; run 11: +12.8, -11.1) | the delay buffers that balance `aclk` scale with the corner more than the wire of the `clk` tree, and run 12's `clk` tree came out 16 ps later at SS from the same placement; crossing paths meet timing with 136 hold buffers |
-| hold repair's padding | run 11 had 1,692 of its 4,178 hold buffers on lane outputs; run 12 has 2,841 and none there | besides mending ends under its margin, the repair after global routing pads ends that meet hold narrowly, as an allowance for coupling and variation, which sign-off's timing does not model. In run 12 it found 74 ends under its margin instead of 244 and added 737 buffers instead of 2,203; without the padding run 11's flow gave 2,803 hold buffers and 7 tracks over the derated capacity ([run 11](runs/r11_final_grid.rst)) |
+| `aclk` against its `clk` partners | +21.0 ps at SS, -7.6 ps at FF (runs 12 and 13; run 11: +12.8, -11.1) | the delay buffers that balance `aclk` scale with the corner more than the wire of the `clk` tree, and run 12's `clk` tree, which run 13 keeps, came out 16 ps later at SS after a detailed placement that moved most flops by about 0.5 um; crossing paths meet timing with 136 hold buffers |
+| hold repair's padding | run 11 had 1,692 of its 4,178 hold buffers on lane outputs; runs 12 and 13 have 2,841 and 2,830 and none there | besides mending ends under its margin, the repair after global routing pads ends that meet hold narrowly, as an allowance for coupling and variation, which sign-off's timing does not model. In run 12 it found 74 ends under its margin instead of 244 and added 737 buffers instead of 2,203; without the padding run 11's flow gave 2,803 hold buffers and 7 tracks over the derated capacity ([run 11](runs/r11_final_grid.rst)) |
 
 ## Building
 
