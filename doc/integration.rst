@@ -34,11 +34,11 @@ clock gates and lockup latches left out), as ``make clocks`` reports it on the
 routed layout with its extracted parasitics.
 
 ============================================== ======================= ======================= =======================
-Figure (run 12)                                SS (ps)                 TT (ps)                 FF (ps)
+Figure (run 13)                                SS (ps)                 TT (ps)                 FF (ps)
 ============================================== ======================= ======================= =======================
-``clk`` mean insertion delay                   389.5                   287.9                   231.2
-``clk`` earliest to latest register            370.1 to 407.6          275.0 to 305.1          220.7 to 248.0
-``aclk`` mean insertion delay                  404.3                   291.2                   224.7
+``clk`` mean insertion delay                   389.6                   288.0                   231.3
+``clk`` earliest to latest register            369.6 to 407.6          274.7 to 305.0          220.5 to 248.7
+``aclk`` mean insertion delay                  404.3                   291.2                   224.8
 ``aclk`` less ``clk``, crossing registers      +21.0                   +4.7                    -7.6
 ============================================== ======================= ======================= =======================
 
@@ -247,17 +247,17 @@ down to the cells, so the chip's package, bumps and grid above them must fit in
 what the block leaves of the 2.4%.
 
 ============================================ ====================================================
-Figure (run 12)                              Value
+Figure (run 13)                              Value
 ============================================ ====================================================
-estimate at the clock tree stage, worst of   2.07% on VSS, first VDD bump at (25, 25) um
-the eight alignments
-sign-off, each of the eight alignments       1.48% to 1.83% on VDD, 1.44% to 1.54% on VSS
+estimate at the clock tree stage, worst of   2.07% on VSS, first VDD bump at (25, 25) um (run
+the eight alignments                         12, whose clock-tree database run 13 keeps)
+sign-off, each of the eight alignments       1.48% to 1.83% on VDD, 1.43% to 1.53% on VSS
 sign-off, worst alignment                    1.83% (12.8 mV) on VDD, first VDD bump at (75, 25) um
 ============================================ ====================================================
 
 The grid is signed off for every alignment of the 50 um bump array, that is a
 first VDD bump anywhere on the 25 um steps from (0, 0) to (75, 25) um, which
-covers all alignments (the runs record of run 12 has the table). The block
+covers all alignments (the runs record of run 13 has the table). The block
 therefore leaves 0.57 points of the 2.4% (4.0 mV) to the chip's levels.
 
 Both figures are estimates, because they rest on the SRAMs' assumed power.
@@ -268,8 +268,8 @@ Power
 ================================================= ===========================================================
 Figure                                            Value
 ================================================= ===========================================================
-whole block at the workload (estimate)            224.4 mW (sign-off, run 12)
-standard cells at the workload and idle           93.49 mW and 5.83 mW, 6.2% (run 12)
+whole block at the workload (estimate)            224.4 mW (sign-off, run 13)
+standard cells at the workload and idle           93.50 mW and 5.83 mW, 6.2% (run 13)
 ================================================= ===========================================================
 
 The workload is sustained non-uniform issue with all banks reading. The SRAMs
@@ -305,7 +305,7 @@ reset synchronizers are on no chain. The shift settings in the table are those
 of the gate-level shift simulation that checks every chain.
 
 A load or unload takes as many shift cycles as the longest chain has flops, 1,688
-on the layout of run 12, which is 16.9 us at 10 ns.
+on the layout of run 13, which is 16.9 us at 10 ns.
 
 SRAM collars in scan
 --------------------
@@ -327,7 +327,7 @@ Scan chain definitions
 ``make scan`` traces the 16 chains on the routed layout and writes their
 definitions to ``scan_chains.txt``. Chain ``i`` runs from ``scan_in[i]`` to
 ``scan_out[i]``. Their lengths differ by at most 1%, 1,687 or 1,688 flops on the
-layout of run 12, and one of them passes from ``clk`` to ``aclk`` through a lockup latch. The file
+layout of run 13, and one of them passes from ``clk`` to ``aclk`` through a lockup latch. The file
 is plain text in which a line starting with ``#`` is a comment. Its header
 explains the columns and lists each chain's clocks and lockup latches, for example
 ``chain 15: clk flops 1 to 1600, lockup latch scan_lockup_0 on clk after flop
@@ -474,16 +474,14 @@ with a 10% derate, so figures that involve the SRAMs are estimates.
 Open items
 ==========
 
-The sign-off configuration keeps its open items in its pending list. At this
-release it holds two, and two more items are known:
+The sign-off configuration keeps its open items in its pending list. It holds
+one, and two more items are known:
 
 ======================================== ============================================= ===============================================
-Item                                     Figure (run 12)                               What it means for integration
+Item                                     Figure (run 13)                               What it means for integration
 ======================================== ============================================= ===============================================
 issue rate with masks that split a lane  0.5 instruction a cycle into one bank,        such a stream is held back by ``sched_ready``
 group                                    against 1.0                                   to half the rate (specification, Throughput)
-global routing overflow                  1 track over the derated capacity, router     none, the routed layout is DRC clean
-                                         DRC clean
 ``aclk`` against its ``clk`` partners    +21.0 ps at SS, -7.6 ps at FF                 included in the views and signed off, the chip
                                                                                        must keep its own ``aclk`` to ``clk`` offset
                                                                                        within the crossings' slack (see ``aclk`` at

@@ -550,21 +550,26 @@ more after routing. Those came from the repair after global routing, which pads
 ends that meet hold only narrowly as an allowance for coupling and variation. In
 run 12 that repair found no lane output under its margin and padded none.
 
-Global routing left 705 tracks over the derated capacity in run 8, 3 in run 9
-and 1 in runs 11 and 12. Up to run 11 the overflow lay in the band (y = 118 to
-145 um) that holds the dense datapath above the SRAMs: the detector registers of
-every group and the logic that combines them in the centre, the collector
-entries, the crossbar, and the result slots (16 of 128 bits in each group). The
-rows of the M6 straps in that band have about half the horizontal tracks of the
-others, and run 11's one track was in such a row (x = 104 um, y = 127 um). Over a
-quarter of the horizontal wires across that spot were scan steps, which the
-chains of run 12 no longer put there. Run 12's track lies over the top corner of
-an SRAM beside its read pins, where only M6 runs horizontally. The router ends
-its rounds once every edge over the derated capacity still has free tracks, with
-the overflow still falling from round to round, and no setting of its own made
-it go on. Other placement seeds of the same settings leave 1, 0 and 1 tracks
-(run 11's: 5, 5 and 12), so the figure depends on the draw. Runs 10 to 12 record
-the trials against it.
+Global routing left 705 tracks over the derated capacity in run 8, 3 in run 9,
+1 in runs 11 and 12, and none in run 13. Up to run 11 the overflow lay in the
+band (y = 118 to 145 um) that holds the dense datapath above the SRAMs: the
+detector registers of every group and the logic that combines them in the
+centre, the collector entries, the crossbar, and the result slots (16 of 128
+bits in each group). The rows of the M6 straps in that band have about half the
+horizontal tracks of the others, and run 11's one track was in such a row (x =
+104 um, y = 127 um). Over a quarter of the horizontal wires across that spot
+were scan steps, which the chains of run 12 no longer put there. Run 12's track
+lay over the top corner of an SRAM beside its read pins, where only M6 runs
+horizontally.
+
+The router ends its rounds once no edge is short of its raw tracks, and an edge
+can then still carry more than its derated capacity. The hook after global
+routing therefore takes the spare raw tracks of each such edge away with a
+strip of obstruction, routes as many of its nets again as the edge is over (the
+nets with the most setup slack first), and removes the strip. In run 13 one
+round moved one net, the read data of that SRAM, into the channel beside it, and
+on three other placement seeds it left no edge over capacity either. Runs 10 to
+13 record the trials that led there.
 
 Where the router leaves a violation after detailed routing, a hook moves the
 cells under it apart by two free sites on each side, with every other cell held,
@@ -577,15 +582,16 @@ nets that it touched. It keeps 10 ps of setup and 5 ps of hold in hand, because
 sign-off's own extraction has read setup up to 10 ps and hold up to 1 ps away
 from the flow's. In run 9 the ECO added 171 cells, resized 4 and rerouted 314
 nets, in run 11 it added 117 cells and rerouted 215 nets, in run 12 it added
-152 cells, resized 1 and rerouted 258 nets, and each time the router again
-reported no violations.
+152 cells, resized 1 and rerouted 258 nets, in run 13 it added 141 cells and
+rerouted 239 nets, and each time the router again reported no violations.
 
-========================== ============== ============= ============== ============= ============== =============
-Worst slack (flow)         Run 9, before  Run 9, after  Run 11, before Run 11, after  Run 12, before Run 12, after
-========================== ============== ============= ============== ============= ============== =============
-setup at SS                -6.7 ps        +20.5 ps      +24.6 ps       +24.6 ps      +25.7 ps       +25.7 ps
-hold at FF                 +1.4 ps        +9.3 ps       +1.0 ps        +10.0 ps      +0.7 ps        +9.6 ps
-========================== ============== ============= ============== ============= ============== =============
+================ ============= ============= ============= ============= ============= ============= ============= =============
+Worst slack      Run 9,        Run 9,        Run 11,       Run 11,       Run 12,       Run 12,       Run 13,       Run 13,
+(flow)           before        after         before        after         before        after         before        after
+================ ============= ============= ============= ============= ============= ============= ============= =============
+setup at SS      -6.7 ps       +20.5 ps      +24.6 ps      +24.6 ps      +25.7 ps      +25.7 ps      +24.0 ps      +24.0 ps
+hold at FF       +1.4 ps       +9.3 ps       +1.0 ps       +10.0 ps      +0.7 ps       +9.6 ps       +1.4 ps       +9.6 ps
+================ ============= ============= ============= ============= ============= ============= ============= =============
 
 Checks
 ======
@@ -604,4 +610,6 @@ records give the results:
 * the IR estimate after the clock tree and sign-off's ir check with the bumps,
   for the grid (runs 6, 8 and 9)
 * global routing, the router and the post-route ECO, for the grid's M3 straps,
-  the density screens and the timing on extracted parasitics (run 9).
+  the density screens and the timing on extracted parasitics (run 9)
+* global routing with the repair of the edges left over their capacity, on four
+  placement seeds (run 13).
