@@ -244,7 +244,7 @@ The own checks read:
 .. code-block:: text
 
    13 passed, 0 failed                                        (make check)
-   eqcheck exit 0 after 40 s                                  (make equiv)
+   equivalence proved, exit 0 after 40 s                      (make equiv)
    clock report: pass                                         (make clocks)
    PASS SLVT share 7.0%, limit 28%                            (make cells)
    PASS scan chains: 0 faults                                 (make scan)

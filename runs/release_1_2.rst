@@ -34,7 +34,7 @@ Own checks
 ----------
 
 The own checks ran on the same build at the end of ``make signoff``, and their
-results are in the run 12 record: floorplan 13 of 13, eqcheck exit 0, clock
+results are in the run 12 record: floorplan 13 of 13, equivalence proved (exit 0), clock
 report, SLVT share 7.0%, scan chains, port buffers, the shift through all 16
 chains (no mismatch in 59,400 bits), no unknown control output after reset on
 the RTL and the netlist, BIST with a fault planted in each SRAM in turn (21 of
