@@ -135,7 +135,7 @@ and roles are listed in [tools/README.rst](tools/README.rst).
 | `make release` | the sign-off command's release bars on the build that `make signoff` left, into `build/signoff/release/`; every open item fails them |
 | `make synth` | synthesis into `build/salu/synth/` |
 | `make floorplan`, `make place` | floorplan with pins, macros, taps, grid and scan flops; placement with the scan chains stitched |
-| `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make picture` | clock tree, global routing with a congestion map, detailed routing (cells under any violation that the router leaves are moved apart and their nets routed again), the post-route ECO on extracted parasitics (report in `5_4_eco.rpt`), fill and GDS, the layout picture |
+| `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make picture` | clock tree, global routing (nets moved off any gcell edge that the router leaves over its derated capacity) with a congestion map, detailed routing (cells under any violation that the router leaves are moved apart and their nets routed again), the post-route ECO on extracted parasitics (report in `5_4_eco.rpt`), fill and GDS, the layout picture |
 | `make views` | the hand-off views (GDS, netlist, LEF, Liberty and SPEF at three corners, the four mode SDCs) in `build/salu/views/`, each checked against the netlist |
 | `make check` | holds the floorplan and the placed design to the outline, pin, macro and tap targets |
 | `make equiv` | proves the final netlist equal to the RTL |
