@@ -101,7 +101,7 @@ is unchanged since 46c67a7.
 | scan fault coverage | none stated | 96.82% of the testable stuck-at faults, 86.64% of all 796,320 (own fault simulator) | 13 |
 | BIST on the final netlist | March C- on all 20 SRAMs | passes; a stuck cell planted in each SRAM in turn is reported on its own macro alone (21 of 21 cases) | 13 |
 | control outputs after reset | never unknown | none unknown on the RTL or the final netlist (four-state simulation) | 13 |
-| global routing | no overflow | no gcell edge over its derated capacity (1 track before the hook after global routing moved one net); router DRC clean | 13 |
+| global routing | no overflow | no gcell edge over its derated capacity, after the hook that follows global routing moved one net off the last such edge; router DRC clean | 13 |
 | DRC, LVS | clean | clean (sign-off) | 13 |
 | equivalence, final netlist against RTL | proved | proved (sign-off equiv and rtl, and the own equivalence step) | 13 |
 | coverage | 90% lines and branches | 99.5% lines, 93.9% branches | 13 |
