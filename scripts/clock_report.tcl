@@ -151,5 +151,19 @@ foreach corner $corners {
   puts [format "%-8s %9.1f %9.1f %+9.1f" $corner $aclk_mean $clk_mean [expr {$aclk_mean - $clk_mean}]]
 }
 
+# Delay cells behind the aclk port, which scale with the corner unlike the wire of the clk tree
+set delay_outputs {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match aclk_delay* [$inst getName]]} { lappend delay_outputs [get_pins "[$inst getName]/Y"] }
+}
+if {[llength $delay_outputs]} {
+  puts ""
+  puts [format "%-8s %7s %9s %9s" corner cells chain per_cell]
+  foreach corner $corners {
+    set chain [tcl::mathfunc::max {*}[lmap pin $delay_outputs { dict get [arrival $pin aclk] $corner }]]
+    puts [format "%-8s %7d %9.1f %9.1f" $corner [llength $delay_outputs] $chain [expr {$chain / [llength $delay_outputs]}]]
+  }
+}
+
 puts "clock report: [expr {$failed ? "FAIL" : "pass"}]"
 exit $failed
