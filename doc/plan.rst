@@ -392,11 +392,28 @@ tree is balanced to the ``clk`` tree at the registers that cross between the two
 so the crossings are timed as ordinary single-cycle paths of 740.7 ps. After the
 tree is built, BUFx2 delay cells go behind the ``aclk`` port until the ``aclk``
 registers arrive no more than 8 ps ahead of the mean of their ``clk`` partners
-at SS on the placement estimate. In run 9 that took 17 cells and left ``aclk`` +2.3 ps off
-its 147 partners there. After routing it sits +23.3 ps off at SS and -8.2 ps at
-FF, because the delay cells scale with the corner more than the wire of the
-``clk`` tree does, and 121 hold buffers pad the crossing paths. In run 12 the
-offset is +21.0 ps at SS and -7.6 ps at FF, with 136 hold buffers.
+at SS on the placement estimate. In run 13 that took 18 cells. The offset then
+moves before sign-off, as the clock report on the tree stage's database (the
+flow's estimate) and on the final one (extracted parasitics) shows:
+
+======== ============================== ==============================
+Corner   After the tree, estimate       Final, extracted
+======== ============================== ==============================
+SS       403.2 against 396.0, +7.2 ps   404.3 against 383.3, +21.0 ps
+FF       224.2 against 241.8, -17.7 ps  224.8 against 232.4, -7.6 ps
+======== ============================== ==============================
+
+Two effects add up here. The estimate puts clock wires on M5, and the routed
+wires are faster, so the long ``clk`` tree arrives 12.7 ps earlier at SS once
+extracted (9.4 ps at FF). The ``aclk`` delay cells stand at the port with almost
+no wire, so ``aclk`` stays where it was. The delay cells also scale with the
+corner more than the ``clk`` tree does (1.80 against 1.65 from SS to FF), so a
+balance at SS leaves ``aclk`` early at FF. The chain's 18 cells take 19.2 ps each
+at SS and 10.6 ps at FF, so one cell fewer would give +1.8 and -18.2 ps, no
+better than +21.0 and -7.6. An even split, about 12 ps either way, needs a step
+of half a cell, and a smaller spread needs a delay line with as much wire as the
+``clk`` tree has. 136 hold buffers pad the crossing paths in
+run 13, and every crossing meets timing at every corner.
 
 ``tck`` has a small tree for the TAP near the east edge. The TAP flops are
 reset by ``trst_n`` and are not on a scan chain, and the BIST start and done bits

@@ -116,7 +116,7 @@ is unchanged since 46c67a7.
 |---|---|---|
 | issue rate with masks that split a lane group | 0.500 into one bank against 1.0 | single-port SRAMs without bit masks need a read and a write for each such write (specification, Throughput) |
 | surviving mutants | 3 of 30 in all, 1 of 20 in control | two keep an SRAM pair's clock gate open and are caught by `make bench`'s probes only; one differs only within a reset, one only in the first edge after a power-up in scan mode (run 9 record) |
-| `aclk` against its `clk` partners | +21.0 ps at SS, -7.6 ps at FF (runs 12 and 13; run 11: +12.8, -11.1) | the delay buffers that balance `aclk` scale with the corner more than the wire of the `clk` tree, and run 12's `clk` tree, which run 13 keeps, came out 16 ps later at SS after a detailed placement that moved most flops by about 0.5 um; crossing paths meet timing with 136 hold buffers |
+| `aclk` against its `clk` partners | +21.0 ps at SS, -7.6 ps at FF (runs 12 and 13; run 11: +12.8, -11.1) | the flow balances `aclk` at SS on the clock tree stage's estimate (+7.2 ps there, -17.7 at FF). Extracted, the long `clk` tree arrives 12.7 ps earlier at SS, while the delay cells at the `aclk` port, with little wire, stay where they were. They also scale with the corner more than the `clk` tree (1.80 against 1.65 from SS to FF), so a balance at SS leaves `aclk` early at FF, and one BUFx2 step (19.2 ps at SS, 10.6 at FF) is too coarse to split the two evenly at about 12 ps either way ([plan](doc/plan.rst), `aclk`, `tck` and scan). Crossing paths meet timing with 136 hold buffers |
 | hold repair's padding | run 11 had 1,692 of its 4,178 hold buffers on lane outputs; runs 12 and 13 have 2,841 and 2,830 and none there | besides mending ends under its margin, the repair after global routing pads ends that meet hold narrowly, as an allowance for coupling and variation, which sign-off's timing does not model. In run 12 it found 74 ends under its margin instead of 244 and added 737 buffers instead of 2,203; without the padding run 11's flow gave 2,803 hold buffers and 7 tracks over the derated capacity ([run 11](runs/r11_final_grid.rst)) |
 
 ## Building
