@@ -121,6 +121,30 @@ partners
 port groups, SS                          -16.7 to +11.5 ps        -17.2 to +11.6 ps
 ======================================== ======================== ========================
 
+The ``aclk`` offset was traced after the sign-off run. The clock report, run
+with the settings that ``make clocks`` gives it, read copies of this build's
+tree-stage database (placement estimate, as with ``CLOCK_STAGE=4_cts``) and
+final database (extracted), the second with the chain lines that the report
+gained in ba5e1e5:
+
+.. code-block:: text
+
+   tree stage, estimate               final, extracted
+   corner   aclk     clk  difference  corner   aclk     clk  difference
+   slow    403.2   396.0      +7.2    slow    404.3   383.3     +21.0
+   fast    224.2   241.8     -17.7    fast    224.8   232.4      -7.6
+
+   corner     cells     chain  per_cell
+   slow          18     346.2      19.2
+   fast          18     190.5      10.6
+
+The flow balances ``aclk`` at SS on the tree stage's estimate, which puts clock
+wires on M5. Extracted, the ``clk`` partners arrive 12.7 ps earlier at SS and
+9.4 ps earlier at FF, while the 18 delay cells at the ``aclk`` port, with little
+wire, stay where they were. The cells also scale 1.80 from SS to FF against the
+``clk`` tree's 1.65. One cell fewer would give +1.8 ps at SS and -18.2 ps at FF.
+The layout was not changed for this.
+
 Hold buffers
 ------------
 
