@@ -260,6 +260,17 @@ mutants, all and control                  27 of 30, 19 of 20               27 of
 coverage, lines and branches              99.5%, 93.9%                     99.5%, 93.9%
 ========================================= ================================ ================================
 
+Sign-off's rtl check proves the synthesized netlist equal to the RTL at 85,177
+of its 85,178 compare points. The next state of ``u_scalar.part_row[31]``, a
+bit of the scalar datapath's partial-sum register, is left undecided there and
+rests on 64 random runs of 20,000 cycles without a difference (note: "not a full
+proof: 1 of 85178 compare points rest on 20000 random cycles"). The equiv check
+proves the final netlist equal to the synthesized one at every point. The own
+equivalence step proves the final netlist equal to the RTL at its outputs and
+SRAM pins, with the registers not paired one to one, so it covers that bit's
+effect at the ports but not its next state by itself. Earlier records did not
+mention the note.
+
 The own checks read:
 
 .. code-block:: text

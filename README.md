@@ -103,7 +103,7 @@ is unchanged since 46c67a7.
 | control outputs after reset | never unknown | none unknown on the RTL or the final netlist (four-state simulation) | 13 |
 | global routing | no overflow | no gcell edge over its derated capacity, after the hook that follows global routing moved one net off the last such edge; router DRC clean | 13 |
 | DRC, LVS | clean | clean (sign-off) | 13 |
-| equivalence, final netlist against RTL | proved | proved (sign-off equiv and rtl, and the own equivalence step) | 13 |
+| equivalence, final netlist against RTL | proved | proved at the outputs and SRAM pins by the own equivalence step (exit 0); sign-off proves the final netlist equal to the synthesized one at every point (equiv), and the synthesized netlist equal to the RTL at 85,177 of 85,178 points, leaving the next state of `u_scalar.part_row[31]` to 64 random runs of 20,000 cycles with no difference (rtl) | 13 |
 | coverage | 90% lines and branches | 99.5% lines, 93.9% branches | 13 |
 | mutants | 85% of all, 70% of control | 90% (27 of 30), 95% (19 of 20) | 13 |
 | IR drop | 2.4% at the workload | 1.83% (12.8 mV) on VDD at the worst of eight bump alignments, each judged by sign-off (estimate) | 13 |
