@@ -1,5 +1,5 @@
 =============================
-Release notes for salu 1.2
+Release notes for salu 1.3
 =============================
 
 ``salu`` is the register file, uniform-operand detection and scalar execution
@@ -8,14 +8,14 @@ block of one quarter of a GPU compute unit. It holds four banks of 256 rows by
 vector lanes, and runs instructions whose operands hold one value in every
 active lane once on a 32-bit scalar datapath. It is laid out flat on ASAP7 at
 1.35 GHz, with scan, March C- memory BIST on all 20 SRAMs and an IEEE 1149.1
-TAP. Release 1.2 replaces release 1.1 (run 11) at compute-unit integration. Its
-layout, run 12, stitches the scan chains along strips two flops wide, so that
-their steps run on the vertical layers instead of taking horizontal tracks from
-the datapath above the SRAMs. The layout has 35 mm less wire and a third fewer
-hold buffers than run 11. The route stage also moves apart the cells under any
-violation that the router leaves. The RTL, the ports, the pins, the outline,
-the grid and the global placement are those of release 1.1. The chains keep
-their lengths, and the order of the flops within them is new.
+TAP. Release 1.3 replaces release 1.2 (run 12) at compute-unit integration. Its
+layout, run 13, ends global routing with no gcell edge over its derated
+capacity. Where the router leaves an edge over, the step after global routing
+now blocks part of that gcell for a moment and routes the edge's nets again,
+which moved one net in run 13. The RTL, the ports, the pins, the outline, the
+grid, the placement, the scan chains and the clock tree are those of release
+1.2, and only the routes that follow from the one moved net, the post-route ECO
+and the fill differ.
 
 Release run
 ===========
@@ -23,17 +23,18 @@ Release run
 =================================== ==========================================================
 Item                                Value
 =================================== ==========================================================
-commit                              a5ad040 (later commits change documents only)
-layout                              run 12, built from a clean clone
+commit                              b3b2b1d (later commits change documents, the landing
+                                    script and a report table of the clock check)
+layout                              run 13, built from a clean clone
 sign-off verdict                    SIGNOFF PASS, 27 checks, with every own check passed
 release bars                        SIGNOFF PASS, 28 checks, on the same build
-worst setup and hold slack          setup +28.5 ps, hold +9.4 ps
+worst setup and hold slack          setup +29.7 ps, hold +9.4 ps
 scan fault and test coverage        96.82% of testable faults, 86.64% of all
 =================================== ==========================================================
 
 These figures come from ``make signoff SIGNOFF_FLAGS=--record`` on a clean
 clone with an empty build folder and HOME, and from ``make release`` on the same
-build (runs record, Release 1.2). The block is not signed off at the throughput target for
+build (runs record, Release 1.3). The block is not signed off at the throughput target for
 write masks that split a lane group (see Known limitations). The clock insertion
 delays, the ``aclk`` offset, power and IR drop of the layout are given in the
 `Integration notes <integration.rst>`_.
@@ -81,7 +82,7 @@ scan chain definitions        ``scan_chains.txt``                     ``make sca
 BIST simulation record        the BIST run through the TAP with a     ``make bist-netlist``
                               fault planted in each SRAM in turn
 scan simulation record        the shift through all 16 chains         ``make scan-flush``
-simulation results            runs record, Release 1.2: BIST and     ``make signoff``
+simulation results            runs record, Release 1.3: BIST and     ``make signoff``
                               scan simulation of the final netlist
 ============================= ======================================= =============================
 
@@ -134,33 +135,33 @@ Known limitations
   or empty issue at the full rate. The block is not signed off at the throughput
   target for split masks.
 * Scan covers 96.82% of the testable stuck-at faults in the capture cycle
-  (86.64% of all, run 12). The macros' read data and the logic fed only from it
+  (86.64% of all, run 13). The macros' read data and the logic fed only from it
   are left to BIST, and the TAP and the reset synchronizers are not scanned.
   No scan coverage target is stated.
 * The sign-off command's bench leaves three of the thirty mutants of the whole
-  design and one of the twenty in control logic alive (runs 9, 11 and 12). Two keep an SRAM
+  design and one of the twenty in control logic alive (runs 9, 11, 12 and 13). Two keep an SRAM
   pair's clock gate open, which only the own bench build (``make bench``) sees
   through its probes. The other two differ only within a reset or in the first
   clock edge after a power-up in scan mode.
-* Global routing ends with 1 track over the derated capacity (run 12), over the
-  top corner of one SRAM beside its read pins, with free tracks physically.
-  Detailed routing is clean once the route stage has moved apart the three
-  cells under the one violation that the router left.
 * The hold repair after global routing pads ends that meet hold narrowly, an
   allowance for coupling and variation that sign-off's timing does not model.
-  In run 12 it padded 737 of the 2,841 hold buffers, none on a lane output.
+  In run 13 it padded 737 of the 2,830 hold buffers, none on a lane output.
 * ``aclk`` arrives +21.0 ps after the mean of its ``clk`` partners at SS and
-  7.6 ps before it at FF (run 12). The crossing paths are signed off with that
-  offset, so the chip must keep any offset of its own between the two pins
-  within their slack.
+  7.6 ps before it at FF (run 13). The delay cells that balance ``aclk`` scale
+  with the corner more than the ``clk`` tree, so no number of them balances
+  both corners. The crossing paths are signed off with that offset, so the chip
+  must keep any offset of its own between the two pins within their slack.
 * March C- with uniform words does not find coupling between bits of one word.
 * Sign-off's IR check passed at each of the eight bump alignments (worst 1.83%
-  on VDD, run 12). Like the power, it rests on the SRAMs' assumed power.
+  on VDD, run 13). Like the power, it rests on the SRAMs' assumed power.
 * The kit's SRAMs have a typical-only Liberty view and no layout. Their timing
   carries a 10% derate, their power is assumed (4 mW for each
   ``fakeram_256x128``, 1.5 mW for each ``fakeram7_256x32``), and their cells in
   the GDS are empty. Power, IR drop and every timing figure that involves an SRAM
   are therefore estimates, and the chip's GDS merge must supply the real memories.
+* The kit has no DRC sign-off deck. Sign-off runs the flow's KLayout deck on a
+  sample of the die, 151 of its 752 windows of 10 um (run 13), and does not
+  judge the 15 rules that stock blocks also break.
 * The kit has no LVS deck. Sign-off traces the GDS's metal and vias to the cells'
   pins and extracts no device.
 * The kit's extraction rules hold one model at nominal RC, so the three SPEF files

@@ -56,5 +56,7 @@ Records:
   new machine, the release bars and every own check
 - `Release 1.2 <release_1_2.rst>`_: run 12's layout, the release bars on the build of its
   sign-off run
+- `Release 1.3 <release_1_3.rst>`_: run 13's layout, the release bars on the build of its
+  sign-off run
 - `Run 9, test simulation <r09_test_simulation.rst>`_: BIST with planted SRAM faults, scan
   flush through every chain and unknown outputs after reset, on the final netlist

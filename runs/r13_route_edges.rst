@@ -299,7 +299,8 @@ same routed and final DEF as the sign-off run.
 Not done
 --------
 
-The release bars (``make release``) were not run on this layout. Seeds 2 to 4
+The release bars (``make release``) ran on this build after the record was
+written, and passed (release 1.3 record). Seeds 2 to 4
 stopped after global routing. Why the small moves of run 12's detailed
 placement made the ``clk`` tree later, and the hold classes path by path, were
 not traced.

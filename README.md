@@ -19,49 +19,49 @@ routing; the right one would mark every gcell edge that global routing left over
 its derated capacity, and shows none. Both are from run 13, the layout of commit
 17c5062.
 
-**Status: run 13, SIGNOFF PASS with every own check, but not signed off at the
-throughput target for masks that split a lane group.** One `make signoff SIGNOFF_FLAGS=--record` run from a clean
-clone of commit b3b2b1d, with an empty build folder and HOME, built the layout of
-run 13 and ended in SIGNOFF PASS with 27 checks, including the outline goal.
-Every own check of what the command does not measure passed on the same build
+**Status: release 1.3 (run 13), SIGNOFF PASS with every own check and the
+release bars, but not signed off at the throughput target for masks that split
+a lane group.** One `make signoff SIGNOFF_FLAGS=--record` run from a clean clone
+of commit b3b2b1d, with an empty build folder and HOME, built the layout of run
+13 and ended in SIGNOFF PASS with 27 checks, including the outline goal. Every
+own check of what the command does not measure passed on the same build
 (floorplan, equivalence, clocks, cell mix, scan, port buffers, scan flush,
-unknown outputs, BIST, idle power, views and fault coverage). Every mode closes
-at the slow, typical and fast corners, global routing leaves no gcell edge over
-its derated capacity, the GDS is DRC- and LVS-clean, the final netlist is proved
-equal to the RTL, and the IR check passes at every alignment of the bump array.
-Run 13 differs from run 12 in the hook after global routing, which now moves the
-nets off any edge that the router leaves over its derated capacity (one net in
-run 13), and the netlist, floorplan, grid, placement and clock tree are run
-12's. One own item stays open in [signoff/pending](signoff/pending): the issue
-rate with masks that split a lane group is 0.5 against the required 1.0. The
-release bars (`make release`) were not run on run 13, so release 1.2 (run 12's
-layout) is still the last release. The figures below come from run 13
+unknown outputs, BIST, idle power, views and fault coverage), and `make
+release` then passed the release bars with 28 checks. Every mode closes at the
+slow, typical and fast corners, global routing leaves no gcell edge over its
+derated capacity, the GDS passes DRC on the windows that sign-off samples and
+LVS, the final netlist is proved equal to the RTL, and the IR check passes at
+every alignment of the bump array. One own item stays open in
+[signoff/pending](signoff/pending): the issue rate with masks that split a lane
+group is 0.5 against the required 1.0. The figures below come from run 13
 ([record](runs/r13_route_edges.rst)); [runs/](runs/index.rst) has every run and
-[tools/](tools/README.rst) the tools.
-`.ci/run` passed 13 of 13 steps on a clean clone of commit d2378b5 with an empty
-HOME, in 40 minutes at 10 threads (`CI_THREADS=10`), and gave the same routed
-DEF as the sign-off run; the later commits change documents only.
+[tools/](tools/README.rst) the tools. `.ci/run` passed 13 of 13 steps on a
+clean clone of commit 6974b1f with an empty HOME, in 48 minutes at 10 threads
+(`CI_THREADS=10`) beside the release run, and gave the same routed and final
+DEF as the sign-off run.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is run 12's layout, whose global routing ended 1 track over the
-derated capacity. Run 13 changed only the routes of global routing that the hook
-moves and what follows from them.
+Release 1.3 is run 13's layout. It differs from release 1.2 (run 12) in the
+step after global routing, which now moves the nets off any gcell edge that the
+router leaves over its derated capacity (one net in run 13). The netlist,
+floorplan, grid, placement, scan chains and clock tree are release 1.2's.
 
 | Item | Value |
 |---|---|
-| commit | a5ad040 (later commits change documents only) |
-| build | clean clone, empty build folder and HOME, `make signoff SIGNOFF_FLAGS=--record` with every own check, then `make release` on the same build ([record](runs/release_1_2.rst)) |
-| layout | run 12 ([record](runs/r12_scan_order.rst)) |
+| commit | b3b2b1d (later commits change documents, the landing script and a report table of the clock check) |
+| build | clean clone, empty build folder and HOME, `make signoff SIGNOFF_FLAGS=--record` with every own check, then `make release` on the same build ([record](runs/release_1_3.rst)) |
+| layout | run 13 ([record](runs/r13_route_edges.rst)) |
 | sign-off | SIGNOFF PASS, 27 checks; release bars SIGNOFF PASS, 28 checks |
-| own checks | all passed |
-| hand-off views | `make views`: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, one SDC per mode, 12 of 12 checks passed; scan chain definitions from `make scan`; BIST and scan simulation results in the [run 12 record](runs/r12_scan_order.rst) |
+| own checks | all passed, `make ir-alignments` at all eight alignments too |
+| hand-off views | `make views`: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, one SDC per mode, 12 of 12 checks passed; scan chain definitions from `make scan`; BIST and scan simulation results in the [run 13 record](runs/r13_route_edges.rst) |
 | not signed off at | the throughput target with masks that split a lane group: 0.5 instruction a cycle into one bank against 1.0 |
-| open | global routing 1 track over the derated capacity (router DRC clean), closed in run 13; `aclk` +21.0 ps (SS) and -7.6 ps (FF) off its `clk` partners; 3 of 30 mutants and 1 of 20 in control survive |
+| open | `aclk` +21.0 ps (SS) and -7.6 ps (FF) off its `clk` partners; 3 of 30 mutants and 1 of 20 in control survive; sign-off's rtl check leaves one register bit to random simulation |
 
 The [release notes](doc/release_notes.rst) list the known limitations. Release
-1.1 was run 11's layout ([record](runs/release_1_1.rst)), and release 1.0 run
-9's ([record](runs/release_1_0.rst)).
+1.2 was run 12's layout ([record](runs/release_1_2.rst)), release 1.1 run 11's
+([record](runs/release_1_1.rst)) and release 1.0 run 9's
+([record](runs/release_1_0.rst)).
 
 ## RTL freeze
 
@@ -102,7 +102,7 @@ is unchanged since 46c67a7.
 | BIST on the final netlist | March C- on all 20 SRAMs | passes; a stuck cell planted in each SRAM in turn is reported on its own macro alone (21 of 21 cases) | 13 |
 | control outputs after reset | never unknown | none unknown on the RTL or the final netlist (four-state simulation) | 13 |
 | global routing | no overflow | no gcell edge over its derated capacity, after the hook that follows global routing moved one net off the last such edge; router DRC clean | 13 |
-| DRC, LVS | clean | clean (sign-off) | 13 |
+| DRC, LVS | clean | clean (sign-off; the DRC deck on the 151 of 752 windows of 10 um that it samples) | 13 |
 | equivalence, final netlist against RTL | proved | proved at the outputs and SRAM pins by the own equivalence step (exit 0); sign-off proves the final netlist equal to the synthesized one at every point (equiv), and the synthesized netlist equal to the RTL at 85,177 of 85,178 points, leaving the next state of `u_scalar.part_row[31]` to 64 random runs of 20,000 cycles with no difference (rtl) | 13 |
 | coverage | 90% lines and branches | 99.5% lines, 93.9% branches | 13 |
 | mutants | 85% of all, 70% of control | 90% (27 of 30), 95% (19 of 20) | 13 |
