@@ -270,7 +270,8 @@ signoff: $(RESULTS)/6_final.gds $(BUILD)/layout.png
 	done; \
 	exit $$status
 
-# The release bars on the build that make signoff left. Every open item in signoff/pending
-# fails them, so the verdict lists what stands between the block and a clean release.
+# The release bars on the build that make signoff left. Any sign-off item that is still open
+# fails them, even when signoff/pending lists it. The project's own rows there (keys without a
+# colon) are not sign-off items and stay open beside the verdict.
 release: $(RESULTS)/6_final.gds
 	signoff run signoff/salu.toml -j $(SIGNOFF_THREADS) --out build/signoff/release --release

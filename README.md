@@ -132,7 +132,7 @@ and roles are listed in [tools/README.rst](tools/README.rst).
 |---|---|
 | `.ci/run` | the landing checks: sign-off of the sources (lock, design, bench, mutants, coverage), the flow at full size with the post-route ECO, the early sign-off of the placed design, the sign-off checks of the layout, equivalence and the own checks below except idle power, views and fault coverage; it ends with a line `N passed, M failed` |
 | `make signoff` | the layout from a clean checkout, the whole sign-off run, then every own check; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make release` | the sign-off command's release bars on the build that `make signoff` left, into `build/signoff/release/`; every open item fails them |
+| `make release` | the sign-off command's release bars on the build that `make signoff` left, into `build/signoff/release/`; any open sign-off item fails them, listed or not, while the project's own rows in `signoff/pending` stay open beside the verdict |
 | `make synth` | synthesis into `build/salu/synth/` |
 | `make floorplan`, `make place` | floorplan with pins, macros, taps, grid and scan flops; placement with the scan chains stitched |
 | `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make picture` | clock tree, global routing (nets moved off any gcell edge that the router leaves over its derated capacity) with a congestion map, detailed routing (cells under any violation that the router leaves are moved apart and their nets routed again), the post-route ECO on extracted parasitics (report in `5_4_eco.rpt`), fill and GDS, the layout picture |
