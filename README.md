@@ -30,7 +30,8 @@ unknown outputs, BIST, idle power, views and fault coverage), and `make
 release` then passed the release bars with 28 checks. Every mode closes at the
 slow, typical and fast corners, global routing leaves no gcell edge over its
 derated capacity, the GDS passes DRC on the windows that sign-off samples and
-LVS, the final netlist is proved equal to the RTL, and the IR check passes at
+LVS, the final netlist is proved equal to the RTL at its outputs and SRAM
+pins, and the IR check passes at
 every alignment of the bump array. One own item stays open in
 [signoff/pending](signoff/pending): the issue rate with masks that split a lane
 group is 0.5 against the required 1.0. The figures below come from run 13
