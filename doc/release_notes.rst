@@ -161,7 +161,9 @@ Known limitations
   are therefore estimates, and the chip's GDS merge must supply the real memories.
 * The kit has no DRC sign-off deck. Sign-off runs the flow's KLayout deck on a
   sample of the die, 151 of its 752 windows of 10 um (run 13), and does not
-  judge the 15 rules that stock blocks also break.
+  judge the 15 rules that stock blocks also break. Five further draws of 151
+  windows each passed too, and the six together still leave part of the die
+  unchecked.
 * The kit has no LVS deck. Sign-off traces the GDS's metal and vias to the cells'
   pins and extracts no device.
 * The kit's extraction rules hold one model at nominal RC, so the three SPEF files

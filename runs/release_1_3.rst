@@ -35,6 +35,27 @@ sign-off command draws, as in the sign-off run ("the deck ran on 151 of the
 die's 752 windows; --seed draws others"). The 377,519 markers in the 15 rules
 that stock blocks also break are not judged by the command.
 
+Further DRC draws
+-----------------
+
+After the release bars, ``signoff run signoff/salu.toml -j 12 --only drc
+--seed N``, each with its own ``--out``, drew five other samples of 151 windows
+on the same build, from 08:16 to 09:24 (12 to 14 minutes each). Every draw
+passed with no marker in a judged rule:
+
+======= ============ ================================
+Seed    drc          Markers in the 15 unjudged rules
+======= ============ ================================
+2       3 of 3 pass  381,553
+3       3 of 3 pass  378,320
+4       3 of 3 pass  387,314
+5       3 of 3 pass  380,142
+6       3 of 3 pass  378,855
+======= ============ ================================
+
+The draws can overlap, so the six samples together cover part of the die and
+not all of it.
+
 Own checks
 ----------
 

@@ -103,7 +103,7 @@ is unchanged since 46c67a7.
 | BIST on the final netlist | March C- on all 20 SRAMs | passes; a stuck cell planted in each SRAM in turn is reported on its own macro alone (21 of 21 cases) | 13 |
 | control outputs after reset | never unknown | none unknown on the RTL or the final netlist (four-state simulation) | 13 |
 | global routing | no overflow | no gcell edge over its derated capacity, after the hook that follows global routing moved one net off the last such edge; router DRC clean | 13 |
-| DRC, LVS | clean | clean (sign-off; the DRC deck on the 151 of 752 windows of 10 um that it samples) | 13 |
+| DRC, LVS | clean | clean (sign-off; the DRC deck on the 151 of 752 windows of 10 um that it samples, and on five further draws with `--seed` 2 to 6, [release 1.3](runs/release_1_3.rst)) | 13 |
 | equivalence, final netlist against RTL | proved | proved at the outputs and SRAM pins by the own equivalence step (exit 0); sign-off proves the final netlist equal to the synthesized one at every point (equiv), and the synthesized netlist equal to the RTL at 85,177 of 85,178 points, leaving the next state of `u_scalar.part_row[31]` to 64 random runs of 20,000 cycles with no difference (rtl) | 13 |
 | coverage | 90% lines and branches | 99.5% lines, 93.9% branches | 13 |
 | mutants | 85% of all, 70% of control | 90% (27 of 30), 95% (19 of 20) | 13 |
