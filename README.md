@@ -37,9 +37,9 @@ every alignment of the bump array. One own item stays open in
 group is 0.5 against the required 1.0. The figures below come from run 13
 ([record](runs/r13_route_edges.rst)); [runs/](runs/index.rst) has every run and
 [tools/](tools/README.rst) the tools. `.ci/run` passed 13 of 13 steps on a
-clean clone of commit 6974b1f with an empty HOME, in 48 minutes at 10 threads
-(`CI_THREADS=10`) beside the release run, and gave the same routed and final
-DEF as the sign-off run.
+clean clone of commit b59d628 with an empty HOME, in 42 minutes at its default
+thread count, and gave the same final DEF as the sign-off run. The later
+commits change documents only.
 
 ## Release 1.3
 
