@@ -24,7 +24,8 @@ Release run
 Item                                Value
 =================================== ==========================================================
 commit                              b3b2b1d (later commits change documents, the landing
-                                    script and a report table of the clock check)
+                                    script, a report table of the clock check and a
+                                    Makefile comment)
 layout                              run 13, built from a clean clone
 sign-off verdict                    SIGNOFF PASS, 27 checks, with every own check passed
 release bars                        SIGNOFF PASS, 28 checks, on the same build

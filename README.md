@@ -50,7 +50,7 @@ floorplan, grid, placement, scan chains and clock tree are release 1.2's.
 
 | Item | Value |
 |---|---|
-| commit | b3b2b1d (later commits change documents, the landing script and a report table of the clock check) |
+| commit | b3b2b1d (later commits change documents, the landing script, a report table of the clock check and a Makefile comment) |
 | build | clean clone, empty build folder and HOME, `make signoff SIGNOFF_FLAGS=--record` with every own check, then `make release` on the same build ([record](runs/release_1_3.rst)) |
 | layout | run 13 ([record](runs/r13_route_edges.rst)) |
 | sign-off | SIGNOFF PASS, 27 checks; release bars SIGNOFF PASS, 28 checks |
