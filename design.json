@@ -18,6 +18,7 @@
     "rtl/salu_scan_mux.sv",
     "rtl/salu_sram.sv",
     "rtl/salu_sync_bit.sv",
+    "rtl/salu_sync_clear.sv",
     "rtl/salu_tap.sv",
     "rtl/salu_uniform_bank.sv"
   ],

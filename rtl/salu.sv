@@ -472,14 +472,15 @@ module salu #(
 
   // memory BIST and TAP
   salu_tap u_tap (
-    .tck        (tck),
-    .trst_n     (trst_n),
-    .tms        (tap_tms),
-    .tdi        (tap_tdi),
-    .tdo        (tap_tdo),
-    .bist_start (bist_start_tck),
-    .bist_done  (bist_done),
-    .bist_fail  (bist_fail)
+    .tck          (tck),
+    .trst_n       (trst_n),
+    .core_reset_n (rst_n),
+    .tms          (tap_tms),
+    .tdi          (tap_tdi),
+    .tdo          (tap_tdo),
+    .bist_start   (bist_start_tck),
+    .bist_done    (bist_done),
+    .bist_fail    (bist_fail)
   );
 
   salu_sync_bit u_sync_bist_start (

@@ -78,8 +78,7 @@ module salu_bist (
 
   // Sequencer. hold_issue marks a run from the request on, active from the
   // end of the drain, and finishing the last cycles while the final compare
-  // settles. active stays a register of its own, because the bist mode's
-  // case analysis is set on it.
+  // settles.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_issue  <= 1'b0;

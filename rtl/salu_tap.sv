@@ -5,6 +5,7 @@
 module salu_tap (
   input  logic        tck,
   input  logic        trst_n,
+  input  logic        core_reset_n,
   input  logic        tms,
   input  logic        tdi,
   output logic        tdo,
@@ -75,41 +76,49 @@ module salu_tap (
       state <= state_next;
   end
 
-  // Instruction register. The update registers here and below load on the
-  // rising edge that leaves Update-IR or Update-DR, half a cycle after the
-  // standard's falling edge. That keeps every flop but tdo on the rising
-  // edge, and nothing outside the TAP can tell the difference.
+  // instruction shift register
   always_ff @(posedge tck or negedge trst_n) begin
-    if (!trst_n) begin
+    if (!trst_n)
       ir_shift <= '0;
-      ir       <= IDCODE;
-    end else begin
-      if (state == CAPTURE_IR)
-        ir_shift <= IR_CAPTURE;
-      else if (state == SHIFT_IR)
-        ir_shift <= {tdi, ir_shift[3:1]};
+    else if (state == CAPTURE_IR)
+      ir_shift <= IR_CAPTURE;
+    else if (state == SHIFT_IR)
+      ir_shift <= {tdi, ir_shift[3:1]};
+  end
 
-      if (state == TEST_LOGIC_RESET)
-        ir <= IDCODE;
-      else if (state == UPDATE_IR)
-        ir <= ir_shift;
+  // Update registers load on the falling edge in Update-IR and Update-DR, as
+  // the standard requires. The core sees the start bit move there, so a bit
+  // that rises during a core reset is in the synchronizer before the release.
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      ir         <= IDCODE;
+      bist_start <= 1'b0;
+    end else if (state == TEST_LOGIC_RESET) begin
+      ir         <= IDCODE;
+      bist_start <= 1'b0;
+    end else if (state == UPDATE_IR) begin
+      ir <= ir_shift;
+    end else if (state == UPDATE_DR && ir == BIST_CTRL) begin
+      bist_start <= dr_shift[0];
     end
   end
 
-  // BIST status, valid once done has crossed over
-  salu_sync_bit u_done_sync (
-    .clk (tck),
-    .d   (bist_done),
-    .q   (done_sync)
+  // BIST status, valid once done has crossed over. A core reset clears done
+  // at the source on its first clk edge but here only after two tck edges,
+  // so it clears this copy at once. The input is 0 by the release.
+  salu_sync_clear u_done_sync (
+    .clk     (tck),
+    .clear_n (core_reset_n),
+    .d       (bist_done),
+    .q       (done_sync)
   );
 
   assign status = done_sync ? {bist_fail, |bist_fail, 1'b1} : '0;
 
-  // data registers
+  // data shift register
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
-      dr_shift   <= '0;
-      bist_start <= 1'b0;
+      dr_shift <= '0;
     end else begin
       if (state == CAPTURE_DR) begin
         case (ir)
@@ -125,11 +134,6 @@ module salu_tap (
           default:     dr_shift[0] <= tdi;
         endcase
       end
-
-      if (state == TEST_LOGIC_RESET)
-        bist_start <= 1'b0;
-      else if (state == UPDATE_DR && ir == BIST_CTRL)
-        bist_start <= dr_shift[0];
     end
   end
 
