@@ -4,7 +4,7 @@ set aclk_divide 2
 source constraints/clocks.sdc
 
 # The test pins stay free, so that repair also sees the scan enable tree and the shift paths'
-# hold. The sign-off modes hold them by case analysis.
+# hold.
 
 # Port budgets
 set lane_budget 260
@@ -24,8 +24,11 @@ source constraints/interfaces.sdc
 # Test pins
 # scan_en and scan_mode change only while the clocks run at the 10 ns shift period (capture
 # launches on capture with scan_en held low), so their paths get that period here instead of
-# one core cycle. The sign-off modes hold both by case analysis.
+# one core cycle. Shift mode times scan_en with 40% of its period outside, and it gets the same
+# here. Over 13 core cycles (6 of aclk) that leaves its tree 5.6 ns (4.9 ns into aclk), a
+# little less than the 6 ns of shift.
 # The counts are in cycles of the capturing clock, and hold goes back to the launching edge.
+set_input_delay {*}$core_reference -max [expr {0.4 * 10000}] [get_ports scan_en]
 set test_pins [get_ports {scan_en scan_mode}]
 set_multicycle_path -setup -end 13 -from $test_pins -to [get_clocks clk]
 set_multicycle_path -hold -end 12 -from $test_pins -to [get_clocks clk]

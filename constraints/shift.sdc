@@ -3,9 +3,9 @@ set core_period 10000
 set aclk_divide 1
 source constraints/clocks.sdc
 
-# Scan mode and scan enable on while shifting
+# Scan mode on while shifting. scan_en stays free and is timed as an input at the shift
+# period, so that its tree to every scan flop and clock gate is checked for setup and hold.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # Every port gets 40% of its clock's period.
 set lane_budget [expr {0.4 * $core_period}]
