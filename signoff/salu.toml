@@ -59,9 +59,9 @@ reason = "BIST done enters the TCK domain and the TAP's start bit the core domai
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_reset_sync_core.meta", "u_reset_sync_core.sync"]
+to = ["u_reset_sync_core.meta", "u_reset_sync_core.sync", "u_tap.u_done_sync.meta", "u_tap.u_done_sync.sync"]
 modes = ["func", "bist"]
-reason = "the core reset is asserted asynchronously and released through its two-stage synchronizer"
+reason = "the core reset is asserted asynchronously and released through its two-stage synchronizer; it also clears the TAP's copy of BIST done at once, whose input the reset holds at 0 by the release"
 
 [[crossing]]
 scheme = "reset"
@@ -69,6 +69,12 @@ from = ["aresetn"]
 to = ["u_reset_sync_axi.meta", "u_reset_sync_axi.sync"]
 modes = ["func", "bist"]
 reason = "the AXI reset is asserted asynchronously and released through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["rst_n", "aresetn"]
+modes = ["shift"]
+reason = "while shifting, the scan-mode bypass takes both resets straight to the synchronous reset of every flop, and the tester holds them high for the whole shift"
 
 [[crossing]]
 scheme = "qualified"
