@@ -68,9 +68,10 @@ AXI4-Lite, inputs and outputs           ``aclk``  740 ps           0 ps
 scan ports                              ``clk``   4 ns in shift    0 ps
 ======================================= ========= ================ =============
 
-In scan shift every port gets 40% of the 10 ns period. In the other modes
-``scan_en`` and ``scan_mode`` are held by the mode, and ``scan_in`` and
-``scan_out`` are not timed.
+In scan shift every port gets 40% of the 10 ns period, ``scan_en`` among them,
+and only ``scan_mode`` is held. In the other modes ``scan_en`` and
+``scan_mode`` are held by the mode, and ``scan_in`` and ``scan_out`` are not
+timed.
 
 As an example, a lane result must be valid at its pin no later than 260 ps after
 the clock edge reaches the block's registers on average. An operand output is at
@@ -108,7 +109,9 @@ directly.
 =========== =================== ==================================================================
 Reset       Minimum low         Open again
 =========== =================== ==================================================================
-``rst_n``   40 ``clk`` cycles   ``sched_ready`` high by the fourth ``clk`` edge after the release
+``rst_n``   40 ``clk`` cycles   an instruction offered from the release on is taken on the fourth
+                                ``clk`` edge after it, or on the fifth where the release meets the
+                                synchronizer's setup window
 ``aresetn`` 4 ``aclk`` cycles   the AXI port samples requests by the fifth ``aclk`` edge after the
                                 later of ``aresetn`` and ``rst_n`` rising
 ``trst_n``  1 ``tck`` cycle     the TAP follows ``tap_tms`` from the first ``tck`` edge after the
@@ -155,7 +158,8 @@ What the scheduler must guarantee
 
 * No instruction that reads or writes a register with a write still pending. A
   write stops being pending at the end of the cycle in which it is reported on
-  the retire port. The block does not check this rule.
+  the retire port. An instruction with a zero mask counts as a write of its
+  destination. The block does not check this rule.
 * Acceptance of a retire report in any cycle. The retire port has no ready.
 * A scoreboard that is cleared by the core reset, as above.
 
@@ -363,7 +367,7 @@ the chip provides any tri-state.
 Code    Instruction    DR bits Contents
 ======= ============== ======= ==================================================================
 0x1     IDCODE         32      0x1000_0001 (manufacturer code 0, assigned at chip level)
-0x8     BIST_CTRL      1       the start bit, written on Update-DR
+0x8     BIST_CTRL      1       the start bit, written on the falling edge of ``tck`` in Update-DR
 0x9     BIST_STATUS    22      bit 0 done, bit 1 any fail, bits 21:2 the fail bit of each SRAM
 0xF     BYPASS         1       captures 0, and every code not named here selects it
 ======= ============== ======= ==================================================================
@@ -371,7 +375,8 @@ Code    Instruction    DR bits Contents
 A BIST run goes like this:
 
 1. Load ``BIST_CTRL`` and shift in a 1. BIST starts on the rising edge of the start
-   bit at Update-DR, after a two-stage synchronizer into the core clock domain.
+   bit, which is set on the falling edge of ``tck`` in Update-DR and passes a
+   two-stage synchronizer into the core clock domain.
 2. BIST waits until no instruction is in flight, clears the uniform flags and the
    fail bits, and runs March C- on all 20 SRAMs in parallel. The run takes 2,560
    core cycles, 1.90 us at 1.35 GHz.
@@ -380,9 +385,10 @@ A BIST run goes like this:
 4. To run again, shift a 0 and then a 1 into ``BIST_CTRL``.
 
 In the gate-level BIST simulation the start bit was written at 2,033 ns and done
-was read on the third poll, by 5,053 ns, with polls about 1 us apart. Done and the
-fail bits hold until the next start or a core reset. A capture during a core reset
-returns an undefined word. ``trst_n`` does not stop a running BIST.
+was read on the third poll, by 5,053 ns, with polls about 1 us apart. Done and
+the fail bits hold until the next start or a core reset. A capture while
+``rst_n`` is low returns an undefined word, and every later capture is valid.
+``trst_n`` does not stop a running BIST.
 
 ================== ========================================================================
 Status bit         SRAM

@@ -145,7 +145,8 @@ instruction that reads or writes a register may not be accepted while a write to
 that register is pending. A write is pending from the accepting edge of its
 instruction until the end of the cycle in which it is reported on the retire
 port. A dependent instruction can therefore be accepted on the edge that closes
-the report cycle.
+the report cycle. An instruction with a zero mask counts as a write of its
+destination.
 
 Retire
 ------
@@ -214,10 +215,11 @@ requires. The readies come straight from flops, so they fall on the first
      - ``axi_rvalid`` rises with data and response and holds until
        ``axi_rready``
 
-A write that arrives with only one of ``axi_awvalid`` and ``axi_wvalid`` waits
-for the other. A read returns the value that the register holds in the ``clk``
-cycle just before its accepting edge or in the cycle just after it, and which of
-the two is free.
+The port is idle again from the ``aclk`` edge after the handshake of its
+previous response. A write that arrives with only one of ``axi_awvalid`` and
+``axi_wvalid`` waits for the other. A read returns the value that the register
+holds in the ``clk`` cycle just before its accepting edge or in the cycle just
+after it, and which of the two is free.
 
 Addresses are byte addresses of 32-bit words. An address that the map does not
 name, including any with bits 1:0 not zero, answers SLVERR with zero read data and
@@ -247,14 +249,14 @@ Offset      Name          Access Reset        Contents
 
 ``CTRL`` is reset by ``aresetn``, and ``STATUS``, ``ERROR`` and the counters by
 ``rst_n``. The counters are 32 bits wide and wrap. A write sets a counter to the
-written value. The error bits stay set until written with 1.
+written value. The error bits stay set until written with 1. A bit is set on the
+second ``clk`` edge after the edge that samples the offending result.
 
-Events are registered before they are counted, so a counter moves on the
-``clk`` edge after the edge of its event. ``ISSUED`` counts on the edge after
-the scheduler's accepting edge, and ``RETIRED`` on the edge after the one that
-ends a cycle with ``sched_wb_valid`` high. ``UNIFORM`` and ``CONFLICTS`` have no
-event at a port, and a testbench checks them by totals over a run or against a
-cycle model.
+Events are registered before they are counted, so a counter moves on the ``clk``
+edge after the edge of its event. ``ISSUED`` counts on the edge after the
+scheduler's accepting edge, and ``RETIRED`` on the edge that ends a cycle with
+``sched_wb_valid`` high. ``UNIFORM`` and ``CONFLICTS`` have no event at a port,
+and a testbench checks them by totals over a run or against a cycle model.
 
 A written counter takes its value on ``aclk`` edge ``E+2``, and an event whose
 count falls on that edge is lost. For example, if ``ISSUED`` is written with 100
@@ -270,10 +272,11 @@ Test access port
 ================
 
 The TAP follows IEEE 1149.1. ``tap_tms`` and ``tap_tdi`` are sampled on the
-rising edge of ``tck`` and ``tap_tdo`` changes on the falling edge. Outside
-Shift-IR and Shift-DR the value of ``tap_tdo`` is not defined. The instruction
-register, its codes and the data registers are given in the specification
-(Test access port).
+rising edge of ``tck``, and ``tap_tdo`` changes on the falling edge. The
+instruction register and the start bit are updated on the falling edge in
+Update-IR and Update-DR. Outside Shift-IR and Shift-DR the value of ``tap_tdo``
+is not defined. The instruction register, its codes and the data registers are
+given in the specification (Test access port).
 
 ``trst_n`` resets the TAP directly. ``tap_tms`` must be high while ``trst_n``
 rises, and the TAP follows ``tap_tms`` from the first ``tck`` edge after that.
@@ -281,7 +284,7 @@ rises, and the TAP follows ``tap_tms`` from the first ``tck`` edge after that.
 A BIST run from the TAP goes like this:
 
 1. Load instruction 0x8 (``BIST_CTRL``) and shift a 1 through Shift-DR. The start
-   bit is set on Update-DR.
+   bit is set on the falling edge of ``tck`` in Update-DR.
 2. Load instruction 0x9 (``BIST_STATUS``) and capture and shift its 22 bits until
    bit 0 (done) reads 1. Bit 1 then tells whether any SRAM failed, and bits 21:2
    which ones, in the order that the specification gives (Test access port).
@@ -319,9 +322,9 @@ drops it.
    * - ``rst_n``
      - ``sched_ready`` and ``lane_op_valid`` are low, lane results are dropped
        without setting ``ERROR``, and the AXI readies are low.
-     - ``sched_ready`` is high by the fourth ``clk`` edge after ``rst_n``
-       rises. An instruction offered from the first cycle after the release is
-       taken on the first edge at which ``sched_ready`` is high.
+     - An instruction offered from the first cycle after the release is taken
+       on the fourth ``clk`` edge after ``rst_n`` rises, or on the fifth where
+       the release meets the synchronizer's setup window.
    * - ``aresetn``
      - The AXI readies, ``axi_bvalid`` and ``axi_rvalid`` are low. A transfer
        in progress is abandoned without a response.
@@ -388,9 +391,9 @@ bank, SRAM or bit, or says that the order is free.
    * - A start bit that rises during a core reset
      - Starts nothing, and neither does a start bit left set through a reset.
    * - A TAP capture of ``BIST_STATUS`` during a core reset
-     - The word is undefined. The next capture after the reset is valid and
-       reads done 0 and no fails.
+     - A capture while ``rst_n`` is low returns an undefined word. Every later
+       capture is valid, and reads done 0 and no fails until BIST runs again.
    * - An AXI write that reaches the core during a core reset
-     - Lost, and answered OKAY.
+     - Lost, and answered OKAY. A write to ``CTRL`` is never lost.
    * - A lane result during a core reset
      - Dropped, without setting ``ERROR``.

@@ -83,8 +83,8 @@ scan chain definitions        ``scan_chains.txt``                     ``make sca
 BIST simulation record        the BIST run through the TAP with a     ``make bist-netlist``
                               fault planted in each SRAM in turn
 scan simulation record        the shift through all 16 chains         ``make scan-flush``
-simulation results            runs record, Release 1.3: BIST and     ``make signoff``
-                              scan simulation of the final netlist
+simulation results            the release record: BIST and scan       ``make signoff``
+                              simulation of the final netlist
 ============================= ======================================= =============================
 
 ``make views`` writes into ``build/salu/views/``. The format of the chain

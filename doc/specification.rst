@@ -283,15 +283,17 @@ the cycle after the read and keeps a sticky fail bit. Because every bit of a
 word holds the same value, March C- finds stuck-at, transition and address faults
 and coupling between words, but not coupling between bits of one word.
 
-BIST starts on a rising edge of the start bit, after it has crossed into the core
-clock domain through a two-stage synchronizer. From the start request
-``sched_ready`` is low. BIST waits until the collector, the lane port, the
-scalar datapath and every result slot are empty, clears all uniform flags and
-the fail bits, and runs. When it ends, the done bit is set and the scheduler port
-opens again. After BIST every register reads zero. The done and fail bits hold
-until the next start or a core reset. During a core reset the core's copy of the
-start bit follows the synchronizer, so a start bit left set through a reset
-starts nothing.
+BIST starts on a rising edge of the start bit, after it has crossed into the
+core clock domain through a two-stage synchronizer. A rising edge while BIST is
+requested or running is ignored. ``sched_ready`` is sampled low from the fourth
+or fifth ``clk`` edge after the falling edge of ``tck`` in Update-DR that sets
+the start bit. BIST waits until the collector, the lane port, the scalar
+datapath and every result slot are empty, clears all uniform flags and the fail
+bits, and runs. When it ends, the done bit is set and the scheduler port opens
+again. After BIST every register reads zero. The done and fail bits hold until
+the next start or a core reset. During a core reset the core's copy of the start
+bit follows the synchronizer, so a start bit left set through a reset starts
+nothing.
 
 Test access port
 ----------------
@@ -304,15 +306,16 @@ Code    Instruction  DR bits  Contents
 ======= ============ ======== =====================================================================
 0x1     IDCODE       32       0x1000_0001: version 1, part 0x0000, manufacturer code 0 (assigned
                               at chip level), bit 0 set
-0x8     BIST_CTRL    1        bit 0 the start bit; written on Update-DR, captured as its value
+0x8     BIST_CTRL    1        bit 0 the start bit; written on the falling edge of TCK in Update-DR,
+                              captured as its value, cleared in Test-Logic-Reset, however the TAP
+                              enters it
 0x9     BIST_STATUS  22       bit 0 done, bit 1 any fail, bits 21:2 fail bits of the 20 SRAMs
 0xF     BYPASS       1        captures 0
 ======= ============ ======== =====================================================================
 
 The status bits are captured when the synchronized done bit is seen in the TCK
-domain. Before that, the fail bits capture as zero. A status capture while the
-core is in reset returns an undefined word, and the next capture after the reset
-is valid.
+domain. Before that, the fail bits capture as zero. A status capture while
+``rst_n`` is low returns an undefined word, and every later capture is valid.
 
 SRAM order in the fail bits: bits 2 to 17 are the vector SRAMs, bank-major (bank
 ``b``, group ``g`` at bit ``2 + 4b + g``), bits 18 to 21 the uniform SRAMs of
@@ -339,12 +342,13 @@ feeds, the BIST compare among it:
 
 The write word ``w`` holds, for each lane, the new data where the lane's write
 select is set, the old value (``q`` here) where the merge keeps it, and zero
-otherwise. During a BIST access it is the BIST pattern. The collar takes the
-BIST controller's signals through a register, so a BIST access reaches the
-macro pins, and ``q``, one cycle after the controller issues it. As an example,
-a core write of ``D`` to address 0x12 with every lane covered captures
-``q = D ^ 0x3_12`` (``ce`` and ``we`` set). The enables are cut
-off from the macro only after the point where ``q`` observes them.
+otherwise. In a cycle that writes nothing, ``w`` is not defined. During a BIST
+access it is the BIST pattern. The collar takes the BIST controller's signals
+through a register, so a BIST access reaches the macro pins, and ``q``, one
+cycle after the controller issues it. As an example, a core write of ``D`` to
+address 0x12 with every lane covered captures ``q = D ^ 0x3_12`` (``ce`` and
+``we`` set). The enables are cut off from the macro only after the point where
+``q`` observes them.
 
 Scan flops, chains and lockup latches are added by the flow. The RTL has the scan
 ports, with ``scan_out`` tied low.
@@ -365,12 +369,14 @@ never used.
 =========== ============= ====================================================================================
 Reset       Minimum low   What it resets
 =========== ============= ====================================================================================
-``rst_n``   40 ``clk``    the core: collector, flags, slots, scalar datapath, counters, error bits, BIST state;
-            cycles        lane results that arrive are dropped; SRAM contents are kept but no longer valid
+``rst_n``   40 ``clk``    the core: collector, flags, slots, scalar datapath, counters, error bits, BIST state
+            cycles        and the TAP's copy of the done bit; lane results that arrive are dropped; SRAM
+                          contents are kept but no longer valid
 ``aresetn`` 4 ``aclk``    the AXI port and ``CTRL`` (``UNIFORM_EN`` back to 1); the core keeps running
             cycles
 ``trst_n``  1 ``tck``     the TAP: state Test-Logic-Reset, instruction IDCODE, start bit 0; a running BIST
-            cycle         completes
+            cycle         completes. A start bit that ``trst_n`` clears within two ``clk`` cycles of its update
+                          may be missed
 =========== ============= ====================================================================================
 
 The minimum of ``rst_n`` covers the longest lane latency (32 cycles), the
@@ -383,4 +389,5 @@ While a domain is in reset, its ports accept nothing: ``sched_ready`` and
 ``lane_op_valid`` are low during a core reset, and ``axi_awready``,
 ``axi_wready`` and ``axi_arready`` are low while either ``aresetn`` or the core
 reset is asserted. A write that was accepted before a core reset and reaches the
-core during it is lost, and still gets its OKAY response.
+core during it is lost, and still gets its OKAY response. A write to ``CTRL`` is
+never lost.
