@@ -82,7 +82,7 @@
       "+test=backpressure",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+5",
       "+test=bist",
-      "+test=tap",
+      "+test=tap +sram_fault=g_group[2].u_group.g_bank[1].u_sram.g_256x128.u_ram +sram_fault_row=250 +sram_fault_bit=77 +sram_fault_stuck=1",
       "+test=axi",
       "+test=scan +verilator+rand+reset+2 +verilator+seed+6",
       "+test=random +seed=1",

@@ -94,11 +94,15 @@ module salu_tb;
     end
   end
 
-  // TCK at 20 ns, started off the clk grid as an asynchronous clock would be
+  // TCK, 20 ns unless a test sets another period, started off the clk grid as an asynchronous clock
+  // would be. A stretch delays the next edge once.
   initial begin
+    real half;
     #3.3;
     forever begin
-      #10;
+      half = tck_period_ns / 2.0 + tck_stretch_ns;
+      tck_stretch_ns = 0;
+      #(half);
       tck = ~tck;
       salu_tb_pkg::tck = tck;
     end

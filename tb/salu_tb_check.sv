@@ -69,6 +69,13 @@ module salu_tb_check (
     end
   end
 
+  // sched_ready at every clk edge
+  always @(posedge clk) begin
+    ready_sample_ns[ready_samples % READY_SAMPLES] = $realtime;
+    ready_sample_high[ready_samples % READY_SAMPLES] = sched_ready === 1'b1;
+    ready_samples++;
+  end
+
   // SRAM pair clocks
   // An idle block must leave every SRAM pair gate shut, and scan mode must open all of them. Each
   // condition has to hold for a few cycles first, because a gate enable comes from a flop a cycle

@@ -20,6 +20,8 @@ package salu_tb_pkg;
   logic trst_n = 0;
   logic scan_mode = 0;
   real  period_ns = 0.7407;
+  real  tck_period_ns = 20.0;
+  real  tck_stretch_ns = 0;
   bit   tap_abort = 0;
 
   longint cycle = 0;
@@ -580,25 +582,37 @@ package salu_tb_pkg;
   int           axi_response_delay_max = 0;
   int           axi_write_skew = 0;
 
-  // TAP sequences, carried out one at a time by the TAP driver
+  // TAP sequences, carried out one at a time by the TAP driver. A sequence of TMS bits alone takes
+  // its TDI bits from tdi.
   typedef struct {
     bit        shift;
     bit        instruction;
     bit [63:0] data;
+    bit [63:0] tdi;
     int        count;
   } tap_request_t;
 
-  // Update-DR is entered at update_cycle and left at update_end_cycle, and the update lands in between
+  // Update-DR is entered at update_cycle and left at update_end_cycle, and the update lands in between,
+  // on the falling edge at update_fall_ns. start_ns is the first rising edge of the sequence.
   typedef struct {
     bit [63:0] data;
     longint    update_cycle;
     longint    update_end_cycle;
+    real       start_ns;
+    real       update_fall_ns;
   } tap_result_t;
 
   tap_request_t tap_requests [$];
   tap_result_t  tap_results [$];
   int           tap_requested = 0;
   int           tap_finished = 0;
+
+  // sched_ready as sampled at the last clk edges, in a ring
+  localparam int READY_SAMPLES = 256;
+
+  real ready_sample_ns [READY_SAMPLES] = '{default: 0};
+  bit  ready_sample_high [READY_SAMPLES] = '{default: 0};
+  int  ready_samples = 0;
 
   // Lane model settings
   int        lane_latency_min = 4;

@@ -33,8 +33,10 @@ module salu_tb_tap (
     length = 0;
     update_position = -1;
     if (!request.shift) begin
-      for (int index = 0; index < request.count; index++)
+      for (int index = 0; index < request.count; index++) begin
         tms_bits[index] = request.data[index];
+        tdi_bits[index] = request.tdi[index];
+      end
       length = request.count;
       return;
     end
@@ -74,11 +76,15 @@ module salu_tb_tap (
         result.data = 0;
         result.update_cycle = 0;
         result.update_end_cycle = 0;
+        result.start_ns = 0;
+        result.update_fall_ns = 0;
         position = 0;
         kept = 0;
         busy = 1;
       end
       if (busy) begin
+        if (update_position >= 0 && position == update_position + 1)
+          result.update_fall_ns = $realtime;
         tap_tms = tms_bits[position];
         tap_tdi = tdi_bits[position];
         applied = 1;
@@ -93,6 +99,8 @@ module salu_tb_tap (
         result.data[kept] = tap_tdo;
         kept++;
       end
+      if (position == 0)
+        result.start_ns = $realtime;
       if (position == update_position)
         result.update_cycle = cycle;
       if (position == update_position + 1)

@@ -10,6 +10,7 @@ package salu_tb_tests_pkg;
     static int    seed = 1;
     static longint reset_cycle = 0;
     static longint release_cycle = 0;
+    static real    release_ns = 0;
     static longint axi_release_cycle = 0;
 
     // Idle run: settling after the power-up reset, then the measured window
@@ -235,6 +236,7 @@ package salu_tb_tests_pkg;
       #(period_ns / 4.0);
       rst_n = 1;
       release_cycle = cycle;
+      release_ns = $realtime;
     endtask
 
     static task axi_reset(int aclk_cycles = 4);
@@ -284,11 +286,12 @@ package salu_tb_tests_pkg;
     // TAP helpers
     static tap_result_t last_tap;
 
-    static task tap_run(bit shift, bit instruction, bit [63:0] data, int count);
+    static task tap_run(bit shift, bit instruction, bit [63:0] data, int count, bit [63:0] tdi = 0);
       tap_request_t request;
       request.shift = shift;
       request.instruction = instruction;
       request.data = data;
+      request.tdi = tdi;
       request.count = count;
       tap_requests.push_back(request);
       tap_requested++;
@@ -296,8 +299,14 @@ package salu_tb_tests_pkg;
       last_tap = tap_results.pop_front();
     endtask
 
-    static task tap_steps(bit [63:0] tms_bits, int count);
-      tap_run(0, 0, tms_bits, count);
+    static task tap_steps(bit [63:0] tms_bits, int count, bit [63:0] tdi_bits = 0);
+      tap_run(0, 0, tms_bits, count, tdi_bits);
+    endtask
+
+    // The new period applies from the falling edge after the next rising edge
+    static task set_tck_period(real period);
+      @(posedge tck);
+      tck_period_ns = period;
     endtask
 
     static task tap_instruction(bit [3:0] code);
@@ -362,6 +371,144 @@ package salu_tb_tests_pkg;
           running_seen = 1;
       end
       check(CHECK_AXI, status[3:1] == {failed, 2'b10}, $sformatf("STATUS after BIST reads %08h", status));
+    endtask
+
+    // Checks of the TAP and reset cases also raise $error
+    static function void check_case(check_kind_t kind, bit condition, string name, string message);
+      check(kind, condition, {name, ": ", message});
+      if (!condition)
+        $error("%s: %s", name, message);
+    endfunction
+
+    // Fail bits that BIST must report in this run, from its planted SRAM fault if it has one
+    static function bit [19:0] planted_fail_bits();
+      string path;
+      int    bank;
+      int    group;
+      if (!$value$plusargs("sram_fault=%s", path))
+        return '0;
+      bank = index_after(path, "g_bank");
+      group = index_after(path, "g_group");
+      if (find_text(path, "u_uniform_bank") >= 0 && bank >= 0)
+        return 20'(1) << (16 + bank);
+      if (bank >= 0 && group >= 0)
+        return 20'(1) << (4 * bank + group);
+      fail($sformatf("bench: no SRAM found in +sram_fault=%s", path));
+      return '0;
+    endfunction
+
+    // Start request latency
+    // The start bit rises on the falling edge of tck in Update-DR. Two synchronizer flops and the
+    // request register take three clk edges, so sched_ready is sampled low from the fourth edge after
+    // that fall, or from the fifth where the fall meets the first flop's setup window. It must then stay
+    // low, and only a quiet port shows this, since a full collector also lowers sched_ready.
+    localparam int START_EDGES = 4;
+
+    static task check_start_latency(string name, real fall_ns);
+      int    first;
+      int    slot;
+      int    edges;
+      int    low_from;
+      bit    rose_again;
+      real   first_edge_ns;
+      string seen;
+
+      first = ready_samples > READY_SAMPLES ? ready_samples - READY_SAMPLES : 0;
+      edges = 0;
+      low_from = 0;
+      rose_again = 0;
+      first_edge_ns = 0;
+      for (int sample = first; sample < ready_samples; sample++) begin
+        slot = sample % READY_SAMPLES;
+        if (ready_sample_ns[slot] <= fall_ns)
+          continue;
+        edges++;
+        if (edges == 1)
+          first_edge_ns = ready_sample_ns[slot];
+        if (!ready_sample_high[slot] && low_from == 0)
+          low_from = edges;
+        else if (ready_sample_high[slot] && low_from != 0)
+          rose_again = 1;
+      end
+      if (fall_ns <= 0 || ready_sample_ns[first % READY_SAMPLES] >= fall_ns || edges < START_EDGES + 4)
+        fail($sformatf("bench: %s: %0d clk edges recorded after the update at %0.3f ns", name, edges, fall_ns));
+      if (low_from != 0)
+        $display("%s: sched_ready sampled low from clk edge %0d after the update, the first edge %0.3f ns after it",
+                 name, low_from, first_edge_ns - fall_ns);
+      if (low_from == 0)
+        seen = $sformatf("sched_ready still high at all %0d clk edges after the start bit's update", edges);
+      else if (rose_again)
+        seen = $sformatf("sched_ready sampled low from clk edge %0d after the start bit's update and high again later",
+                         low_from);
+      else
+        seen = $sformatf("sched_ready sampled low from clk edge %0d after the start bit's update", low_from);
+      check_case(CHECK_PORT, low_from >= START_EDGES && low_from <= START_EDGES + 1 && !rose_again, name,
+                 $sformatf("%s, expected low from edge %0d or %0d on", seen, START_EDGES, START_EDGES + 1));
+    endtask
+
+    // sched_ready stays high at every edge of the ring after a time, so nothing started
+    static task check_ready_since(string name, real since_ns, int minimum_edges);
+      int first;
+      int slot;
+      int edges;
+      int low_edges;
+      first = ready_samples > READY_SAMPLES ? ready_samples - READY_SAMPLES : 0;
+      edges = 0;
+      low_edges = 0;
+      for (int sample = first; sample < ready_samples; sample++) begin
+        slot = sample % READY_SAMPLES;
+        if (ready_sample_ns[slot] <= since_ns)
+          continue;
+        edges++;
+        if (!ready_sample_high[slot])
+          low_edges++;
+      end
+      if (edges < minimum_edges)
+        fail($sformatf("bench: %s: only %0d clk edges recorded", name, edges));
+      check_case(CHECK_PORT, low_edges == 0, name,
+                 $sformatf("sched_ready sampled low at %0d of %0d clk edges", low_edges, edges));
+    endtask
+
+    // BIST_STATUS captured just after a core reset of the minimum length
+    // BIST has run to its end, BIST_STATUS is loaded and the TAP waits in Run-Test/Idle. rst_n falls after
+    // the rising edge into Select-DR-Scan and rises 4.75 to 5.75 clk cycles before the capture edge in
+    // Capture-DR, because the reset is started 46 cycles before that edge and core_reset puts its own
+    // edges a quarter cycle after a falling clk edge. That capture and the next one must read zero.
+    static task status_after_short_reset(real period, bit [21:0] expected, string name);
+      bit [21:0] status;
+      bit [63:0] data_out;
+      real       select_ns;
+      real       capture_ns;
+      real       margin;
+
+      bist_status(status);
+      check_case(CHECK_TAP, status == expected, name,
+                 $sformatf("BIST_STATUS %06h before the reset, expected %06h", status, expected));
+      set_tck_period(period);
+
+      @(posedge tck);
+      fork
+        tap_data(22, 64'h0, data_out);
+        begin
+          @(posedge tck);
+          select_ns = $realtime;
+          capture_ns = select_ns + 2.0 * period;
+          #(2.0 * period - 46.0 * period_ns);
+          core_reset(40);
+        end
+      join
+      margin = (capture_ns - release_ns) / period_ns;
+      if (last_tap.start_ns != select_ns || margin < 4.0 || margin > 6.0)
+        fail($sformatf("bench: %s: scan started at %0.3f ns, not %0.3f, or rst_n rose %0.2f cycles before the capture",
+                       name, last_tap.start_ns, select_ns, margin));
+      check_case(CHECK_TAP, data_out[21:0] == 22'h0, name,
+                 $sformatf("BIST_STATUS %06h captured %0.2f clk cycles after rst_n rose, expected 000000",
+                           data_out[21:0], margin));
+
+      set_tck_period(20.0);
+      tap_data(22, 64'h0, data_out);
+      check_case(CHECK_TAP, data_out[21:0] == 22'h0, name,
+                 $sformatf("BIST_STATUS %06h at the next capture, expected 000000", data_out[21:0]));
     endtask
 
     // Rate of accepted instructions over a window that opens after a number of acceptances
@@ -868,11 +1015,56 @@ package salu_tb_tests_pkg;
       drain();
     endtask
 
+    // Start bit set on the falling edge in Update-DR, with trst_n asserted for one tck period at an
+    // offset from that edge. Returns the time of the edge.
+    static task start_with_tap_reset(real offset, output real fall_ns);
+      bit        previous;
+      bit [63:0] data_out;
+      real       select_ns;
+
+      bist_start_bit(0, previous);
+      @(posedge tck);
+      fork
+        tap_data(1, 64'h1, data_out);
+        begin
+          @(posedge tck);
+          select_ns = $realtime;
+          fall_ns = select_ns + 4.5 * tck_period_ns;
+          #(4.5 * tck_period_ns + offset);
+          tap_abort = 1;
+          trst_n = 0;
+          #(tck_period_ns);
+          trst_n = 1;
+          tap_abort = 0;
+        end
+      join
+      if (last_tap.start_ns != select_ns || (offset > 0 && last_tap.update_fall_ns != fall_ns))
+        fail($sformatf("bench: start bit scan from %0.3f ns, expected %0.3f", last_tap.start_ns, select_ns));
+      tap_steps(64'h0, 1);
+    endtask
+
+    // Stretch of tck that moves an edge due after a delay to a fraction of a clk cycle after a rising edge
+    static function real stretch_to_phase(real delay, real fraction);
+      real last_edge;
+      real clk_ns;
+      real offset;
+      last_edge = ready_sample_ns[(ready_samples - 1) % READY_SAMPLES];
+      clk_ns = last_edge - ready_sample_ns[(ready_samples - 2) % READY_SAMPLES];
+      offset = $realtime + delay - last_edge;
+      offset -= clk_ns * $floor(offset / clk_ns);
+      return clk_ns * fraction - offset + (clk_ns * fraction < offset ? clk_ns : 0.0);
+    endfunction
+
     static task test_resets();
       bit [31:0] data;
       bit        previous;
       bit        running_seen;
       bit [63:0] data_out;
+      bit [21:0] status;
+      bit [19:0] fails;
+      string     name;
+      real       fall_ns;
+      real       exit_ns;
 
       lane_latency_min = 1;
       lane_latency_max = 32;
@@ -966,6 +1158,87 @@ package salu_tb_tests_pkg;
       observe(0, 1);
       check_registers();
 
+      // trst_n in Update-DR before the falling edge keeps the start bit at 0
+      name = "TAP reset before the start bit's update";
+      start_with_tap_reset(-5.0, fall_ns);
+      settle(40);
+      check_ready_since(name, fall_ns, 40);
+      axi_read(ADDR_STATUS, data);
+      check_case(CHECK_AXI, data[3:1] == {model.bist_failed, 2'b10}, name,
+                 $sformatf("STATUS %08h, expected done and not running", data));
+      bist_start_bit(0, previous);
+      check_case(CHECK_TAP, previous == 0, name, "start bit set after trst_n");
+
+      // trst_n 9 ns after the falling edge, once the bit has crossed, lets BIST start and complete
+      name = "TAP reset 9 ns after the start bit's update";
+      fails = planted_fail_bits();
+      start_with_tap_reset(9.0, fall_ns);
+      check_start_latency(name, fall_ns);
+      model.bist_complete();
+      model.bist_done = 0;
+      wait_bist(running_seen, fails != 0);
+      check_case(CHECK_AXI, running_seen, name, "STATUS never showed BIST running");
+      model.bist_done = 1;
+      model.bist_failed = fails != 0;
+      bist_status(status);
+      check_case(CHECK_TAP, status == {fails, |fails, 1'b1}, name,
+                 $sformatf("BIST_STATUS %06h, expected %06h", status, {fails, |fails, 1'b1}));
+      bist_start_bit(0, previous);
+      check_case(CHECK_TAP, previous == 0, name, "start bit set after trst_n");
+
+      // Start request latency with the update at four phases of clk. A stretch of tck places each update,
+      // which falls 5.5 tck periods after the scan is queued, and a core reset abandons each start.
+      tap_instruction(IR_BIST_CTRL);
+      for (int phase = 0; phase < 4; phase++) begin
+        name = $sformatf("start request latency, update %0d/8 of a clk cycle after a rising edge", 2 * phase + 1);
+        tap_data(1, 64'h0, data_out);
+        @(posedge tck);
+        tck_stretch_ns = stretch_to_phase(5.5 * tck_period_ns, real'(2 * phase + 1) / 8.0);
+        tap_data(1, 64'h1, data_out);
+        check_start_latency(name, last_tap.update_fall_ns);
+        core_reset(40);
+        settle(8);
+      end
+
+      // A start bit that rises 10 ns before a core reset ends starts nothing, at tck 40 ns. The bit is
+      // shifted in and parked in Pause-DR, and Exit2-DR and Update-DR follow during the reset. The reset
+      // is started 60.75 clk cycles before its release is due, so that with core_reset's quarter cycle
+      // rst_n rises within half a cycle of 10 ns after the update.
+      name = "start bit set during a core reset";
+      bist_start_bit(0, previous);
+      set_tck_period(40.0);
+      tap_steps(64'b01001, 5, 64'b01000);
+      @(posedge tck);
+      fork
+        tap_steps(64'b011, 3);
+        begin
+          @(posedge tck);
+          exit_ns = $realtime;
+          fall_ns = exit_ns + 1.5 * tck_period_ns;
+          #(fall_ns + 10.0 - 60.75 * period_ns - exit_ns);
+          core_reset(60);
+        end
+      join
+      if (last_tap.start_ns != exit_ns || release_ns - fall_ns < 10.0 - period_ns / 2.0 - 0.01 ||
+          release_ns - fall_ns > 10.0 + period_ns / 2.0 + 0.01)
+        fail($sformatf("bench: %s: update %0.3f ns before the release", name, release_ns - fall_ns));
+      settle(40);
+      check_ready_since(name, release_ns + 5.0 * period_ns, 30);
+      set_tck_period(20.0);
+      axi_read(ADDR_STATUS, data);
+      check_case(CHECK_AXI, data[3:1] == 3'b000, name, $sformatf("STATUS %08h after the reset, expected idle", data));
+      bist_start_bit(1, previous);
+      check_case(CHECK_TAP, previous == 1, name, "start bit not set by the update");
+      fill(0, 1, 40);
+      profile = random_profile();
+      profile.warp_first = 0;
+      profile.warp_last = 1;
+      stream(200);
+      wait_stream();
+      drain();
+      observe(0, 1);
+      check_registers();
+
       // All three at their minimum length together, with an access after each
       profile = random_profile();
       profile.warp_first = 0;
@@ -1034,6 +1307,7 @@ package salu_tb_tests_pkg;
 
       bist_start_bit(1, previous);
       check(CHECK_TAP, previous == 0, "start bit captured as 1 before it was written");
+      check_start_latency("start request latency from idle", last_tap.update_fall_ns);
       start = last_tap.update_cycle;
       last_update_end = last_tap.update_end_cycle;
       model.bist_complete();
@@ -1056,6 +1330,8 @@ package salu_tb_tests_pkg;
       // Every register reads zero
       observe(0, 15);
       check_registers();
+
+      status_after_short_reset(20.0, 22'h1, "BIST_STATUS after a short core reset, passing BIST, tck 20 ns");
 
       // A core reset with the start bit still set must not start BIST again
       core_reset(40);
@@ -1177,6 +1453,9 @@ package salu_tb_tests_pkg;
         end
       end
       check_registers();
+
+      status_after_short_reset(60.0, 22'h1, "BIST_STATUS after a short core reset, passing BIST, tck 60 ns");
+      check_registers();
     endtask
 
     static task test_tap();
@@ -1184,6 +1463,10 @@ package salu_tb_tests_pkg;
       bit [3:0]  unknown_codes [6] = '{4'h0, 4'h2, 4'h7, 4'hA, 4'hE, 4'h3};
       bit        previous;
       bit [21:0] status;
+      bit [19:0] fails;
+      bit        running_seen;
+      real       periods [2] = '{20.0, 60.0};
+      string     name;
 
       // From the first TCK edge after trst_n
       tap_reset();
@@ -1220,6 +1503,25 @@ package salu_tb_tests_pkg;
       tap_steps(64'h0, 1);
       tap_data(32, 64'h0, data_out);
       check(CHECK_TAP, data_out[31:0] == IDCODE_VALUE, "IR not IDCODE after Test-Logic-Reset");
+      check_registers();
+
+      // BIST_STATUS after a short core reset, each time after a BIST that finds the run's planted fault
+      fails = planted_fail_bits();
+      if (fails == 0)
+        $display("no SRAM fault planted, so BIST must pass");
+      foreach (periods[round]) begin
+        name = $sformatf("BIST_STATUS after a short core reset, %s BIST, tck %0.0f ns",
+                         fails != 0 ? "failing" : "passing", periods[round]);
+        bist_start_bit(0, previous);
+        bist_start_bit(1, previous);
+        check_start_latency(name, last_tap.update_fall_ns);
+        model.bist_complete();
+        model.bist_done = 0;
+        wait_bist(running_seen, fails != 0);
+        model.bist_done = 1;
+        model.bist_failed = fails != 0;
+        status_after_short_reset(periods[round], {fails, |fails, 1'b1}, name);
+      end
       check_registers();
     endtask
 
