@@ -10,7 +10,8 @@ BENCH_DESIGN := $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard sim/*.v))
 BENCH_PERIOD_NS := 0.7407
 BENCH_RUNS := test=workload test=masks test=conflicts test=uniform test=backpressure \
 	test=resets,verilator+rand+reset+2,verilator+seed+5 \
-	test=bist test=tap test=axi test=scan,verilator+rand+reset+2,verilator+seed+6 \
+	test=bist test=tap,sram_fault=g_group[2].u_group.g_bank[1].u_sram.g_256x128.u_ram,sram_fault_row=250,sram_fault_bit=77,sram_fault_stuck=1 \
+	test=axi test=scan,verilator+rand+reset+2,verilator+seed+6 \
 	test=random,seed=1 test=random,seed=2
 BENCH_EXE := $(BENCH_BUILD)/verilator/$(BENCH_TOP)
 BENCH_THREADS ?= 4
