@@ -86,11 +86,14 @@ Review of the plan
        patterns.
      - serious
      - BIST starts on a rising edge of the synchronized start bit, and the
-       core's copy follows the synchronizer during reset. ``sched_ready`` is low
-       from the start request, BIST waits for the pipeline to drain, and the port
-       stays closed until done.
+       core's copy follows the synchronizer during reset. The start bit is
+       updated on the falling edge of ``tck`` in Update-DR, so a bit that rises
+       during a reset has passed the synchronizer by the release.
+       ``sched_ready`` is low from the start request, BIST waits for the
+       pipeline to drain, and the port stays closed until done.
      - ``+test=bist`` (core reset with the start bit set, then traffic, and an
-       instruction offered during BIST)
+       instruction offered during BIST) and ``+test=resets`` (a start bit
+       updated 10 ns before the release of a 60-cycle reset, at ``tck`` 40 ns)
    * - R6
      - With VDD and VSS alternating on the bump array, each rail has half the
        feeds, and the drop scales to about 3.6% at the workload against 2.4%.
@@ -136,8 +139,12 @@ Review of the plan
    * - R11
      - A status read during a core reset can sample bits while they change.
      - minor
-     - The specification makes the word undefined, and the next read valid.
-     - ``+test=bist`` (capture during and after a core reset)
+     - The specification makes a capture while ``rst_n`` is low undefined, and
+       every later one valid. ``rst_n`` clears the TAP's copy of the done bit
+       at once, so a capture just after the release reads done 0.
+     - ``+test=bist`` (capture during and after a core reset, and a capture 4
+       to 6 ``clk`` cycles after a 40-cycle reset at ``tck`` 20 and 60 ns) and
+       ``+test=tap`` (the same capture after a failing BIST)
    * - R12
      - 12 lanes would need 28 SRAMs.
      - minor
