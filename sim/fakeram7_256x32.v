@@ -37,6 +37,7 @@ module fakeram7_256x32 (
     reg   [7:0]    character;
     integer        index;
     integer        length;
+    reg            flat_prefix;
     begin
       plain = 2048'd0;
       for (index = 255; index >= 0; index = index - 1) begin
@@ -52,8 +53,11 @@ module fakeram7_256x32 (
       for (index = 0; index < length; index = index + 1)
         if (plain[8*index +: 8] != tail[8*index +: 8])
           path_ends_with = 1'b0;
+      // A flattened netlist may prefix the whole hierarchical name with u_
+      flat_prefix = length < 254 && plain[8*length +: 8] == "_" && plain[8*(length + 1) +: 8] == "u" &&
+                    (plain[8*(length + 2) +: 8] == "." || plain[8*(length + 2) +: 8] == 8'h00);
       if (length < 256)
-        if (plain[8*length +: 8] != "." && plain[8*length +: 8] != 8'h00)
+        if (plain[8*length +: 8] != "." && plain[8*length +: 8] != 8'h00 && !flat_prefix)
           path_ends_with = 1'b0;
     end
   endfunction
