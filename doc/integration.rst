@@ -34,12 +34,12 @@ clock gates and lockup latches left out), as ``make clocks`` reports it on the
 routed layout with its extracted parasitics.
 
 ============================================== ======================= ======================= =======================
-Figure (run 13)                                SS (ps)                 TT (ps)                 FF (ps)
+Figure (run 14)                                SS (ps)                 TT (ps)                 FF (ps)
 ============================================== ======================= ======================= =======================
-``clk`` mean insertion delay                   389.6                   288.0                   231.3
-``clk`` earliest to latest register            369.6 to 407.6          274.7 to 305.0          220.5 to 248.7
-``aclk`` mean insertion delay                  404.3                   291.2                   224.8
-``aclk`` less ``clk``, crossing registers      +21.0                   +4.7                    -7.6
+``clk`` mean insertion delay                   379.1                   279.9                   224.9
+``clk`` earliest to latest register            362.9 to 405.0          265.9 to 305.7          211.3 to 251.1
+``aclk`` mean insertion delay                  385.5                   278.6                   215.9
+``aclk`` less ``clk``, crossing registers      +7.2                    -4.7                    -14.8
 ============================================== ======================= ======================= =======================
 
 The SRAM clocks are built to arrive ahead of the register tree (Floorplan and
@@ -309,7 +309,7 @@ reset synchronizers are on no chain. The shift settings in the table are those
 of the gate-level shift simulation that checks every chain.
 
 A load or unload takes as many shift cycles as the longest chain has flops, 1,688
-on the layout of run 13, which is 16.9 us at 10 ns.
+on the layout of run 14, which is 16.9 us at 10 ns.
 
 SRAM collars in scan
 --------------------
@@ -331,7 +331,7 @@ Scan chain definitions
 ``make scan`` traces the 16 chains on the routed layout and writes their
 definitions to ``scan_chains.txt``. Chain ``i`` runs from ``scan_in[i]`` to
 ``scan_out[i]``. Their lengths differ by at most 1%, 1,687 or 1,688 flops on the
-layout of run 13, and one of them passes from ``clk`` to ``aclk`` through a lockup latch. The file
+layout of run 14, and one of them passes from ``clk`` to ``aclk`` through a lockup latch. The file
 is plain text in which a line starting with ``#`` is a comment. Its header
 explains the columns and lists each chain's clocks and lockup latches, for example
 ``chain 15: clk flops 1 to 1600, lockup latch scan_lockup_0 on clk after flop
@@ -484,11 +484,11 @@ The sign-off configuration keeps its open items in its pending list. It holds
 one, and two more items are known:
 
 ======================================== ============================================= ===============================================
-Item                                     Figure (run 13)                               What it means for integration
+Item                                     Figure (run 14)                               What it means for integration
 ======================================== ============================================= ===============================================
 issue rate with masks that split a lane  0.5 instruction a cycle into one bank,        such a stream is held back by ``sched_ready``
 group                                    against 1.0                                   to half the rate (specification, Throughput)
-``aclk`` against its ``clk`` partners    +21.0 ps at SS, -7.6 ps at FF                 included in the views and signed off, the chip
+``aclk`` against its ``clk`` partners    +7.2 ps at SS, -14.8 ps at FF                 included in the views and signed off, the chip
                                                                                        must keep its own ``aclk`` to ``clk`` offset
                                                                                        within the crossings' slack (see ``aclk`` at
                                                                                        its pin)

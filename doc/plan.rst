@@ -60,14 +60,17 @@ If synthesis had to keep every register, the total would grow by about 5% to
 102,000, still below the 110,000 cells up to which one level can be signed off.
 ``LANES`` = 8 was the fallback for a count above that. Synthesis came in well
 below the estimate, and the block keeps 16 lanes. After layout the block has
-105,275 standard cells without fill, 2,841 of them hold buffers (run 12; run 11:
-106,849 and 4,178; run 9: 105,903 and 3,081).
+106,948 standard cells without fill, 4,134 of them hold buffers (run 14; run 12:
+105,275 and 2,841; run 11: 106,849 and 4,178; run 9: 105,903 and 3,081).
 
-The one RTL change after the freeze moved the collars' scan capture to the macro
-pins (specification, Scan). It added 3,352 cells and took the area with the
-SRAMs from 37,627 um2 (run 3) to 37,897 um2 (run 9). The functional read path
-keeps its one multiplexer and gains no cycle, and the merge's old-word term
-gains an AND with ``scan_mode`` on its select only.
+The first RTL change after the freeze moved the collars' scan capture to the
+macro pins (specification, Scan). It added 3,352 cells and took the area with
+the SRAMs from 37,627 um2 (run 3) to 37,897 um2 (run 9). The functional read
+path keeps its one multiplexer and gains no cycle, and the merge's old-word term
+gains an AND with ``scan_mode`` on its select only. The second moved the TAP's
+update registers to the falling edge of ``tck`` and clears its copy of BIST done
+with ``rst_n``. With the constraints of run 14, synthesis then gave 86,452 cells
+and 37,880 um2.
 
 About 25,000 of the cells are flops (the scan chains of run 9 hold about
 27,000), mostly 1,692-bit collector entries (four), 540-bit result slots (16)
@@ -392,32 +395,34 @@ tree is balanced to the ``clk`` tree at the registers that cross between the two
 so the crossings are timed as ordinary single-cycle paths of 740.7 ps. After the
 tree is built, BUFx2 delay cells go behind the ``aclk`` port until the ``aclk``
 registers arrive no more than 8 ps ahead of the mean of their ``clk`` partners
-at SS on the placement estimate. In run 13 that took 18 cells. The offset then
+at SS on the placement estimate. In run 14 that took 16 cells. The offset then
 moves before sign-off, as the clock report on the tree stage's database (the
 flow's estimate) and on the final one (extracted parasitics) shows:
 
 ======== ============================== ==============================
 Corner   After the tree, estimate       Final, extracted
 ======== ============================== ==============================
-SS       403.2 against 396.0, +7.2 ps   404.3 against 383.3, +21.0 ps
-FF       224.2 against 241.8, -17.7 ps  224.8 against 232.4, -7.6 ps
+SS       384.9 against 387.5, -2.7 ps   385.5 against 378.4, +7.2 ps
+FF       215.4 against 237.7, -22.3 ps  215.9 against 230.6, -14.8 ps
 ======== ============================== ==============================
 
 Two effects add up here. The estimate puts clock wires on M5, and the routed
-wires are faster, so the long ``clk`` tree arrives 12.7 ps earlier at SS once
-extracted (9.4 ps at FF). The ``aclk`` delay cells stand at the port with almost
+wires are faster, so the long ``clk`` tree arrives 9.1 ps earlier at SS once
+extracted (7.1 ps at FF). The ``aclk`` delay cells stand at the port with almost
 no wire, so ``aclk`` stays where it was. The delay cells also scale with the
-corner more than the ``clk`` tree does (1.80 against 1.65 from SS to FF), so a
-balance at SS leaves ``aclk`` early at FF. The chain's 18 cells take 19.2 ps each
-at SS and 10.6 ps at FF, so one cell fewer would give +1.8 and -18.2 ps, no
-better than +21.0 and -7.6. An even split, about 12 ps either way, needs a step
-of half a cell, and a smaller spread needs a delay line with as much wire as the
-``clk`` tree has. 136 hold buffers pad the crossing paths in
-run 13, and every crossing meets timing at every corner.
+corner more than the ``clk`` tree does (1.79 against 1.64 from SS to FF), so a
+balance at SS leaves ``aclk`` early at FF. The chain's 16 cells take 18.8 ps each
+at SS and 10.4 ps at FF, so one cell more would give +26.0 and -4.4 ps, no
+better than +7.2 and -14.8. An even split, about 11 ps either way, needs a step
+of a fifth of a cell, and a smaller spread needs a delay line with as much wire
+as the ``clk`` tree has. 146 hold buffers pad the crossing paths in run 14, and
+every crossing meets timing at every corner.
 
 ``tck`` has a small tree for the TAP near the east edge. The TAP flops are
 reset by ``trst_n`` and are not on a scan chain, and the BIST start and done bits
-cross through two-stage synchronizers.
+cross through two-stage synchronizers. The update registers and ``tap_tdo`` load
+on the falling edge, so their paths to and from the other TAP flops have half a
+period (10 ns).
 
 In scan shift the tester drives ``clk`` and ``aclk`` in phase at 10 ns. The 16
 chains are stitched in placement order after global placement, kept within one
@@ -561,14 +566,15 @@ because legalization would count the well taps under them as misplaced.
 
 Hold repair may use the HB delay cells (``HB1xp67`` to ``HB4xp67``), which pad a
 path with one cell instead of a string of small buffers. The layout carried
-6,216 hold buffers in run 8, 3,081 in run 9, 4,178 in run 11 and 2,841 in run
-12. In run 11 about 1,200 of them sat on lane outputs whose hold reads 60 ps or
-more after routing. Those came from the repair after global routing, which pads
-ends that meet hold only narrowly as an allowance for coupling and variation. In
-run 12 that repair found no lane output under its margin and padded none.
+6,216 hold buffers in run 8, 3,081 in run 9, 4,178 in run 11, 2,841 in run
+12 and 4,134 in run 14. In runs 11 and 14 over 1,100 of them sat on lane
+outputs. Those came from the repair after global routing, which pads ends that
+meet hold only narrowly as an allowance for coupling and variation. In run 12
+that repair found 74 ends under its margin and padded no lane output, and in run
+14 it found 347 and inserted 2,014 buffers.
 
 Global routing left 705 tracks over the derated capacity in run 8, 3 in run 9,
-1 in runs 11 and 12, and none in run 13. Up to run 11 the overflow lay in the
+1 in runs 11 and 12, and none in runs 13 and 14. Up to run 11 the overflow lay in the
 band (y = 118 to 145 um) that holds the dense datapath above the SRAMs: the
 detector registers of every group and the logic that combines them in the
 centre, the collector entries, the crossbar, and the result slots (16 of 128
@@ -585,8 +591,8 @@ routing therefore takes the spare raw tracks of each such edge away with a
 strip of obstruction, routes as many of its nets again as the edge is over (the
 nets with the most setup slack first), and removes the strip. In run 13 one
 round moved one net, the read data of that SRAM, into the channel beside it, and
-on three other placement seeds it left no edge over capacity either. Runs 10 to
-13 record the trials that led there.
+on three other placement seeds it left no edge over capacity either. In run 14
+two rounds moved one net each. Runs 10 to 13 record the trials that led there.
 
 Where the router leaves a violation after detailed routing, a hook moves the
 cells under it apart by two free sites on each side, with every other cell held,
@@ -600,15 +606,16 @@ sign-off's own extraction has read setup up to 10 ps and hold up to 1 ps away
 from the flow's. In run 9 the ECO added 171 cells, resized 4 and rerouted 314
 nets, in run 11 it added 117 cells and rerouted 215 nets, in run 12 it added
 152 cells, resized 1 and rerouted 258 nets, in run 13 it added 141 cells and
-rerouted 239 nets, and each time the router again reported no violations.
+rerouted 239 nets, in run 14 it added 150 cells, resized 14 and rerouted 292
+nets, and each time the router again reported no violations.
 
-================ ============= ============= ============= ============= ============= ============= ============= =============
-Worst slack      Run 9,        Run 9,        Run 11,       Run 11,       Run 12,       Run 12,       Run 13,       Run 13,
-(flow)           before        after         before        after         before        after         before        after
-================ ============= ============= ============= ============= ============= ============= ============= =============
-setup at SS      -6.7 ps       +20.5 ps      +24.6 ps      +24.6 ps      +25.7 ps      +25.7 ps      +24.0 ps      +24.0 ps
-hold at FF       +1.4 ps       +9.3 ps       +1.0 ps       +10.0 ps      +0.7 ps       +9.6 ps       +1.4 ps       +9.6 ps
-================ ============= ============= ============= ============= ============= ============= ============= =============
+================ ============= ============= ============= ============= ============= ============= ============= ============= ============= =============
+Worst slack      Run 9,        Run 9,        Run 11,       Run 11,       Run 12,       Run 12,       Run 13,       Run 13,       Run 14,       Run 14,
+(flow)           before        after         before        after         before        after         before        after         before        after
+================ ============= ============= ============= ============= ============= ============= ============= ============= ============= =============
+setup at SS      -6.7 ps       +20.5 ps      +24.6 ps      +24.6 ps      +25.7 ps      +25.7 ps      +24.0 ps      +24.0 ps      -12.7 ps      +12.9 ps
+hold at FF       +1.4 ps       +9.3 ps       +1.0 ps       +10.0 ps      +0.7 ps       +9.6 ps       +1.4 ps       +9.6 ps       +1.6 ps       +9.7 ps
+================ ============= ============= ============= ============= ============= ============= ============= ============= ============= =============
 
 Checks
 ======
