@@ -21,6 +21,7 @@ Run   Stage reached              Cells     WNS ps   TNS ns    Hold    Overflow D
 11    GDS, whole sign-off        86,556    +24.6    0         +9.8    1        0     42,456 cells
 12    GDS, whole sign-off        86,556    +25.7    0         +9.4    1        0     42,383 cells
 13    GDS, whole sign-off        86,556    +24.0    0         +9.4    0        0     42,383 cells
+14    GDS, whole sign-off        86,452    +12.9    0         +9.6    0        0     42,723 cells
 ===== ========================== ========= ======== ========= ======= ======== ===== ============
 
 Hold counts marked v are violating endpoints with ideal clocks before any hold
@@ -50,6 +51,8 @@ Records:
   router violation
 - `Run 13 <r13_route_edges.rst>`_: the hook after global routing moves the nets off any gcell edge that
   the router leaves over its derated capacity; the first layout with none
+- `Run 14 <r14_tap_scan_enable.rst>`_: the TAP's update registers on the falling edge of ``tck``,
+  ``rst_n`` clearing the TAP's copy of BIST done, and ``scan_en`` timed in shift mode
 - `Release 1.0 <release_1_0.rst>`_: run 9's layout rebuilt from a clean clone of d55a906,
   sign-off and the release bars
 - `Release 1.1 <release_1_1.rst>`_: run 11's layout rebuilt from a clean clone of 09b27bf on a

@@ -16,30 +16,34 @@ memory BIST on all 20 SRAMs and an IEEE 1149.1 TAP.
 The left picture shows the 20 SRAMs (green) along the south edge, the standard
 cells above and between them, and the M3/M6 straps of the grid, without signal
 routing; the right one would mark every gcell edge that global routing left over
-its derated capacity, and shows none. Both are from run 13, the layout of commit
-17c5062.
+its derated capacity, and shows none. Both are from run 14, the layout of commit
+6b39e89.
 
-**Status: release 1.3 (run 13), SIGNOFF PASS with every own check and the
-release bars, but not signed off at the throughput target for masks that split
-a lane group.** One `make signoff SIGNOFF_FLAGS=--record` run from a clean clone
-of commit b3b2b1d, with an empty build folder and HOME, built the layout of run
-13 and ended in SIGNOFF PASS with 27 checks, including the outline goal. Every
-own check of what the command does not measure passed on the same build
+**Status: run 14, SIGNOFF PASS with every own check, but not signed off at the
+throughput target for masks that split a lane group, and not yet released.**
+One `make signoff SIGNOFF_FLAGS=--record` run on a clean clone of commit
+6b39e89, with an empty build folder and HOME, built the layout of run 14 and
+ended in SIGNOFF PASS with 27 checks, including the outline goal. Every own
+check of what the command does not measure passed on the same build
 (floorplan, equivalence, clocks, cell mix, scan, port buffers, scan flush,
-unknown outputs, BIST, idle power, views and fault coverage), and `make
-release` then passed the release bars with 28 checks. Every mode closes at the
-slow, typical and fast corners, global routing leaves no gcell edge over its
-derated capacity, the GDS passes DRC on the windows that sign-off samples and
-LVS, the final netlist is proved equal to the RTL at its outputs and SRAM
-pins, and the IR check passes at
-every alignment of the bump array. One own item stays open in
-[signoff/pending](signoff/pending): the issue rate with masks that split a lane
-group is 0.5 against the required 1.0. The figures below come from run 13
-([record](runs/r13_route_edges.rst)); [runs/](runs/index.rst) has every run and
-[tools/](tools/README.rst) the tools. `.ci/run` passed 13 of 13 steps on a
-clean clone of commit b59d628 with an empty HOME, in 42 minutes at its default
-thread count, and gave the same final DEF as the sign-off run. The later
-commits change documents only.
+unknown outputs, BIST, idle power, views and fault coverage). Every mode closes
+at the slow, typical and fast corners, shift mode now timing `scan_en` to every
+scan flop and clock gate, global routing leaves no gcell edge over its derated
+capacity, the GDS passes DRC on the windows that sign-off samples and LVS, and
+the final netlist is proved equal to the RTL at its outputs and SRAM pins. The
+IR check passes at the bump alignment that sign-off judges, the worst of eight
+in run 13; the eight were not judged again on run 14. One own item stays open
+in [signoff/pending](signoff/pending): the issue rate with masks that split a
+lane group is 0.5 against the required 1.0. The figures below come from run 14
+([record](runs/r14_tap_scan_enable.rst)); [runs/](runs/index.rst) has every run
+and [tools/](tools/README.rst) the tools. `.ci/run` passed 13 of 13 steps on a
+clean clone of commit 6b39e89 with an empty HOME and `CI_THREADS=6`, and gave
+the same final DEF as the sign-off run.
+
+Run 14 lays out the RTL change of commit 4706bcd to the TAP (start bit and
+instruction register updated on the falling edge of `tck`, and `rst_n` clearing
+the TAP's copy of BIST done) and shift mode's timing of `scan_en`. Release 1.3
+below is run 13's layout, which predates both.
 
 ## Release 1.3
 
@@ -69,47 +73,49 @@ The [release notes](doc/release_notes.rst) list the known limitations. Release
 The RTL of commit a4fc490 (83,204 synthesized cells) is frozen, and the outline
 was fixed then: 58% utilization of its cells and SRAMs gives a die of
 464.13 x 154.71 um (71,806 um2), which the flow takes as given and the limits
-hold as the goal on `die_area_um2`. One RTL change came after the freeze:
+hold as the goal on `die_area_um2`. Two RTL changes came after the freeze:
 
 | Commit | Change | Reason |
 |---|---|---|
 | 46c67a7 | The SRAM collars' scan bypass captures the macro's pins (enables and address after the BIST multiplexers, the write word after the merge) and feeds the merge and the BIST compare in scan mode | run 8's fault-coverage report: 47,752 stuck-at faults blocked in the collars, so a stuck bit in a BIST multiplexer, the merge or the compare passed scan (design review R14) |
+| 4706bcd | The TAP loads the start bit and the instruction register on the falling edge of `tck` in Update-DR and Update-IR, and `rst_n` clears the TAP's copy of BIST done at once | IEEE 1149.1's update edge, and a `BIST_STATUS` capture just after a core reset of the minimum length, which read done with no fails ([run 14](runs/r14_tap_scan_enable.rst)) |
 
-It grew synthesis to 86,556 cells (37,897 um2 with the SRAMs), added no cycle to
-the read path or the operand latency, and keeps the die within the goal. A
-detector that sends each group's AND and one agree bit to the centre, instead
-of its AND and OR, was tried against the routing overflow in run 11. It did not
-lower the overflow over three placement seeds, so it was not taken and the RTL
-is unchanged since 46c67a7.
+The first grew synthesis to 86,556 cells (37,897 um2 with the SRAMs), added no
+cycle to the read path or the operand latency, and keeps the die within the
+goal. With the second and run 14's constraints, synthesis gives 86,472 cells
+(37,880 um2). A detector that sends each group's AND and one agree bit to the
+centre, instead of its AND and OR, was tried against the routing overflow in run
+11. It did not lower the overflow over three placement seeds, so it was not
+taken.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 740.7 ps | setup +29.7 ps, hold +9.4 ps (sign-off, every mode and corner) | 13 |
-| modes closed | func, capture, shift, bist | slack 84 of 84 items, electrical 25 of 25, clocks 44 of 44 | 13 |
+| core clock at SS, 0.63 V, 100 C | 740.7 ps | setup +29.3 ps, hold +9.6 ps (sign-off, every mode and corner) | 14 |
+| modes closed | func, capture, shift, bist | slack 84 of 84 items, electrical 25 of 25, clocks 44 of 44; shift times `scan_en` with 40% of its period outside (worst +4.94 ns setup at SS, +40 ps hold at FF) | 14 |
 | issue rate, full masks | 1.0 | 1.000 (bench workload) | bench |
 | issue rate, split masks | 1.0 | 0.500 into one bank (open, see the specification) | bench |
 | operand latency | at most 6 cycles | 6 | bench |
-| synthesized cells | about 85,000 | 86,556 (105,264 after layout, 2,830 of them hold buffers) | 13 |
-| outline | 3:1, long side north, at 58% at the freeze | 464.13 x 154.71 um die (71,806 um2, the goal), 58.8% at the floorplan | 13 |
-| pin sides and lane order | as planned | pass (own floorplan check) | 13 |
-| port register skew | within 37 ps of the mean | lane -17.2 to +11.6 ps, sched -11.3 to +7.2, axi -0.8 to +0.4 (SS) | 13 |
-| clock skew and slew | slew at most 60 ps at typical | `clk` skew 38.0 / 30.3 / 28.2 ps, slew 32.5 / 24.2 / 20.5 ps at SS / TT / FF | 13 |
-| SLVT share | at most 28% | 7.0% | 13 |
-| scan chains | 16, lengths within 1%, lockups between clocks | 1,687 to 1,688 flops, one lockup latch | 13 |
-| scan shift simulation | every chain | 16 of 16 chains flushed on the final netlist, no mismatch in 59,400 bits | 13 |
-| scan fault coverage | none stated | 96.82% of the testable stuck-at faults, 86.64% of all 796,320 (own fault simulator) | 13 |
-| BIST on the final netlist | March C- on all 20 SRAMs | passes; a stuck cell planted in each SRAM in turn is reported on its own macro alone (21 of 21 cases) | 13 |
-| control outputs after reset | never unknown | none unknown on the RTL or the final netlist (four-state simulation) | 13 |
-| global routing | no overflow | no gcell edge over its derated capacity, after the hook that follows global routing moved one net off the last such edge; router DRC clean | 13 |
-| DRC, LVS | clean | clean (sign-off; the DRC deck on the 151 of 752 windows of 10 um that it samples, and on five further draws with `--seed` 2 to 6, [release 1.3](runs/release_1_3.rst)) | 13 |
-| equivalence, final netlist against RTL | proved | proved at the outputs and SRAM pins by the own equivalence step (exit 0); sign-off proves the final netlist equal to the synthesized one at every point (equiv), and the synthesized netlist equal to the RTL at 85,177 of 85,178 points, leaving the next state of `u_scalar.part_row[31]` to 64 random runs of 20,000 cycles with no difference (rtl) | 13 |
-| coverage | 90% lines and branches | 99.5% lines, 93.9% branches | 13 |
-| mutants | 85% of all, 70% of control | 90% (27 of 30), 95% (19 of 20) | 13 |
-| IR drop | 2.4% at the workload | 1.83% (12.8 mV) on VDD at the worst of eight bump alignments, each judged by sign-off (estimate) | 13 |
-| power at the workload | none | 224.4 mW (estimate, SRAMs at their assumed power) | 13 |
-| idle power | standard cells within 15% of full load | 5.83 mW against 93.50 mW, 6.2% (own measurement) | 13 |
+| synthesized cells | about 85,000 | 86,452 (106,948 after layout, 4,134 of them hold buffers) | 14 |
+| outline | 3:1, long side north, at 58% at the freeze | 464.13 x 154.71 um die (71,806 um2, the goal), 58.8% at the floorplan | 14 |
+| pin sides and lane order | as planned | pass (own floorplan check) | 14 |
+| port register skew | within 37 ps of the mean | lane -13.8 to +9.7 ps, sched -12.4 to +6.8, axi -4.1 to +3.0 (SS) | 14 |
+| clock skew and slew | slew at most 60 ps at typical | `clk` skew 42.1 / 39.8 / 39.8 ps, slew 33.2 / 24.8 / 21.4 ps at SS / TT / FF | 14 |
+| SLVT share | at most 28% | 7.0% | 14 |
+| scan chains | 16, lengths within 1%, lockups between clocks | 1,687 to 1,688 flops, one lockup latch | 14 |
+| scan shift simulation | every chain | 16 of 16 chains flushed on the final netlist, no mismatch in 59,400 bits | 14 |
+| scan fault coverage | none stated | 96.90% of the testable stuck-at faults, 86.79% of all 802,946 (own fault simulator) | 14 |
+| BIST on the final netlist | March C- on all 20 SRAMs | passes; a stuck cell planted in each SRAM in turn is reported on its own macro alone (21 of 21 cases) | 14 |
+| control outputs after reset | never unknown | none unknown on the RTL or the final netlist (four-state simulation) | 14 |
+| global routing | no overflow | no gcell edge over its derated capacity, after the hook that follows global routing moved a net off each of the last two such edges; router DRC clean | 14 |
+| DRC, LVS | clean | clean (sign-off; the DRC deck on the 151 of 752 windows of 10 um that it samples) | 14 |
+| equivalence, final netlist against RTL | proved | proved at the outputs and SRAM pins by the own equivalence step (exit 0); sign-off proves the final netlist equal to the synthesized one at every point (equiv), and the synthesized netlist equal to the RTL at 85,177 of 85,178 points, leaving the next state of `u_scalar.part_row[31]` to 64 random runs of 20,000 cycles with no difference (rtl) | 14 |
+| coverage | 90% lines and branches | 99.7% lines, 96.0% branches | 14 |
+| mutants | 85% of all, 70% of control | 90% (27 of 30), 95% (19 of 20) | 14 |
+| IR drop | 2.4% at the workload | 1.84% (12.9 mV) on VDD, 1.38% on VSS, at the alignment that sign-off judges (estimate); at all eight alignments 1.83% at worst in run 13 | 14 |
+| power at the workload | none | 223.9 mW (estimate, SRAMs at their assumed power) | 14 |
+| idle power | standard cells within 15% of full load | 5.40 mW against 92.81 mW, 5.8% (own measurement) | 14 |
 
 ## Open items
 
@@ -117,8 +123,8 @@ is unchanged since 46c67a7.
 |---|---|---|
 | issue rate with masks that split a lane group | 0.500 into one bank against 1.0 | single-port SRAMs without bit masks need a read and a write for each such write (specification, Throughput) |
 | surviving mutants | 3 of 30 in all, 1 of 20 in control | two keep an SRAM pair's clock gate open and are caught by `make bench`'s probes only; one differs only within a reset, one only in the first edge after a power-up in scan mode (run 9 record) |
-| `aclk` against its `clk` partners | +21.0 ps at SS, -7.6 ps at FF (runs 12 and 13; run 11: +12.8, -11.1) | the flow balances `aclk` at SS on the clock tree stage's estimate (+7.2 ps there, -17.7 at FF). Extracted, the long `clk` tree arrives 12.7 ps earlier at SS, while the delay cells at the `aclk` port, with little wire, stay where they were. They also scale with the corner more than the `clk` tree (1.80 against 1.65 from SS to FF), so a balance at SS leaves `aclk` early at FF, and one BUFx2 step (19.2 ps at SS, 10.6 at FF) is too coarse to split the two evenly at about 12 ps either way ([plan](doc/plan.rst), `aclk`, `tck` and scan). Crossing paths meet timing with 136 hold buffers |
-| hold repair's padding | run 11 had 1,692 of its 4,178 hold buffers on lane outputs; runs 12 and 13 have 2,841 and 2,830 and none there | besides mending ends under its margin, the repair after global routing pads ends that meet hold narrowly, as an allowance for coupling and variation, which sign-off's timing does not model. In run 12 it found 74 ends under its margin instead of 244 and added 737 buffers instead of 2,203; without the padding run 11's flow gave 2,803 hold buffers and 7 tracks over the derated capacity ([run 11](runs/r11_final_grid.rst)) |
+| `aclk` against its `clk` partners | +7.2 ps at SS, -14.8 ps at FF (run 14; runs 12 and 13: +21.0, -7.6) | the flow balances `aclk` at SS on the clock tree stage's estimate (-2.7 ps there, -22.3 at FF). Extracted, the long `clk` tree arrives 9.1 ps earlier at SS, while the delay cells at the `aclk` port, with little wire, stay where they were. They also scale with the corner more than the `clk` tree (1.79 against 1.64 from SS to FF), so a balance at SS leaves `aclk` early at FF, and one BUFx2 step (18.8 ps at SS, 10.4 at FF) is too coarse to split the two evenly at about 11 ps either way ([plan](doc/plan.rst), `aclk`, `tck` and scan). Crossing paths meet timing with 146 hold buffers |
+| hold repair's padding | run 14 has 1,170 of its 4,134 hold buffers on lane outputs, as run 11 had 1,692 of 4,178; runs 12 and 13 had 2,841 and 2,830 and none there | besides mending ends under its margin, the repair after global routing pads ends that meet hold narrowly, as an allowance for coupling and variation, which sign-off's timing does not model. It found 347 ends under its margin in run 14 and added 2,014 buffers, against 74 and 737 in run 12; why this placement puts more ends under the margin was not traced. Without the padding run 11's flow gave 2,803 hold buffers and 7 tracks over the derated capacity ([run 11](runs/r11_final_grid.rst)) |
 
 ## Building
 
