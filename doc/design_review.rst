@@ -205,8 +205,9 @@ Review of the fixed plan
        1.96% with the M3 straps of run 9), then sign-off's ir check with pads
        (1.80% in run 6, 2.05% in run 8 at one alignment, and at every one of
        the eight in run 9, worst 2.13% on VSS, in run 11, worst 1.90% on
-       VDD, and in runs 12 and 13, worst 1.83% on VDD), all estimates on the
-       SRAMs' assumed power
+       VDD, and in runs 12 and 13, worst 1.83% on VDD; in run 14 1.84% on
+       VDD at that alignment alone), all estimates on the SRAMs' assumed
+       power
    * - R17
      - A synchronizer on the release of ``trst_n`` made the TAP ignore the first
        two ``tck`` edges after it.

@@ -251,18 +251,22 @@ down to the cells, so the chip's package, bumps and grid above them must fit in
 what the block leaves of the 2.4%.
 
 ============================================ ====================================================
-Figure (run 13)                              Value
+Figure                                       Value
 ============================================ ====================================================
 estimate at the clock tree stage, worst of   2.07% on VSS, first VDD bump at (25, 25) um (run
-the eight alignments                         12, whose clock-tree database run 13 keeps)
-sign-off, each of the eight alignments       1.48% to 1.83% on VDD, 1.43% to 1.53% on VSS
-sign-off, worst alignment                    1.83% (12.8 mV) on VDD, first VDD bump at (75, 25) um
+the eight alignments                         12)
+sign-off, each of the eight alignments       1.48% to 1.83% on VDD, 1.43% to 1.53% on VSS (run
+                                             13)
+sign-off, alignment in the bump file         1.84% (12.9 mV) on VDD and 1.38% on VSS, first VDD
+                                             bump at (75, 25) um (run 14)
 ============================================ ====================================================
 
-The grid is signed off for every alignment of the 50 um bump array, that is a
-first VDD bump anywhere on the 25 um steps from (0, 0) to (75, 25) um, which
-covers all alignments (the runs record of run 13 has the table). The block
-therefore leaves 0.57 points of the 2.4% (4.0 mV) to the chip's levels.
+The grid of run 14 is run 13's, which was signed off for every alignment of the
+50 um bump array, that is a first VDD bump anywhere on the 25 um steps from
+(0, 0) to (75, 25) um, which covers all alignments (the runs record of run 13
+has the table). Run 14's placement differs, and its sign-off judged the worst
+alignment of run 13 alone. The block leaves 0.56 points of the 2.4% (3.9 mV) to
+the chip's levels at that alignment.
 
 Both figures are estimates, because they rest on the SRAMs' assumed power.
 
@@ -272,8 +276,8 @@ Power
 ================================================= ===========================================================
 Figure                                            Value
 ================================================= ===========================================================
-whole block at the workload (estimate)            224.4 mW (sign-off, run 13)
-standard cells at the workload and idle           93.50 mW and 5.83 mW, 6.2% (run 13)
+whole block at the workload (estimate)            223.9 mW (sign-off, run 14)
+standard cells at the workload and idle           92.81 mW and 5.40 mW, 5.8% (run 14)
 ================================================= ===========================================================
 
 The workload is sustained non-uniform issue with all banks reading. The SRAMs

@@ -385,7 +385,7 @@ leakage the idle power is near 4% of full load. Gates at the leaves would leave
 about 40% of the tree (some 10 mW) running, which with leakage exceeds 15%.
 ``make idle-power`` measured 5.14 mW against 95.38 mW at full load in run 9,
 or 5.4%, 5.81 mW against 94.14 mW in run 11, and 5.83 mW against 93.49 mW in
-run 12, both 6.2%.
+run 12, both 6.2%, and 5.40 mW against 92.81 mW in run 14, or 5.8%.
 
 ``aclk``, ``tck`` and scan
 --------------------------
@@ -474,8 +474,8 @@ The workload's power is about 140 mW (an estimate). The SRAMs take 70 mW at the
 assumed 4 mW for each ``fakeram_256x128`` and 1.5 mW for each
 ``fakeram7_256x32``, and the cells about 70 mW. That is 2.1 W/mm2 over the
 outline and 200 mA on each rail. Sign-off's power check put the workload at
-226.5 mW in run 9, 224.9 mW in run 11 and 224.4 mW in run 12, also an estimate because it takes the SRAMs at their assumed
-power (in run 8, 134.4 mW of its 222.8 mW were the SRAMs).
+226.5 mW in run 9, 224.9 mW in run 11, 224.4 mW in run 12 and 223.9 mW in run
+14, also an estimate because it takes the SRAMs at their assumed power (in run 8, 134.4 mW of its 222.8 mW were the SRAMs).
 
 The bumps
 ---------
@@ -539,7 +539,9 @@ sign-off found worst, so that every whole sign-off run judges that one. In runs
 (75, 25) um, again the worst of the eight, where the estimate read 2.07% on VSS
 at (25, 25) um. The estimate read up to 0.2 points low in run 9 and
 0.13 points high in run 11, and ranked the offsets differently in run 9, which is
-why the choice follows sign-off's figures. Every
+why the choice follows sign-off's figures. Run 14, on the same grid with
+another placement, read 1.84% on VDD at that alignment, and the other seven were
+not judged on it. Every
 drop figure here rests on the SRAMs' assumed power and is an estimate.
 
 Placement and routing
