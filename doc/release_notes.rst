@@ -1,5 +1,5 @@
 =============================
-Release notes for salu 1.3
+Release notes for salu 1.4
 =============================
 
 ``salu`` is the register file, uniform-operand detection and scalar execution
@@ -8,14 +8,22 @@ block of one quarter of a GPU compute unit. It holds four banks of 256 rows by
 vector lanes, and runs instructions whose operands hold one value in every
 active lane once on a 32-bit scalar datapath. It is laid out flat on ASAP7 at
 1.35 GHz, with scan, March C- memory BIST on all 20 SRAMs and an IEEE 1149.1
-TAP. Release 1.3 replaces release 1.2 (run 12) at compute-unit integration. Its
-layout, run 13, ends global routing with no gcell edge over its derated
-capacity. Where the router leaves an edge over, the step after global routing
-now blocks part of that gcell for a moment and routes the edge's nets again,
-which moved one net in run 13. The RTL, the ports, the pins, the outline, the
-grid, the placement, the scan chains and the clock tree are those of release
-1.2, and only the routes that follow from the one moved net, the post-route ECO
-and the fill differ.
+TAP. Release 1.4 replaces release 1.3 (run 13) at compute-unit integration. Its
+layout is run 14, which changes the block at its ports in two ways:
+
+* The TAP updates the start bit and the instruction register on the falling
+  edge of ``tck`` in Update-DR and Update-IR, as IEEE 1149.1 requires. In
+  release 1.3 they moved half a ``tck`` period later, so a start bit updated
+  shortly before the end of a core reset started BIST, and a ``trst_n`` half a
+  period after the update cancelled the start.
+* ``rst_n`` clears the TAP's copy of BIST done at once. In release 1.3 a
+  ``BIST_STATUS`` capture just after a core reset of the minimum length could
+  read done with no fails, also after a failing BIST.
+
+Shift mode now times ``scan_en`` with 40% of the shift period outside, so the
+hand-off shift SDC times the scan enable tree too. The netlist, placement,
+clock tree and routing are new, and the outline, pins, floorplan, grid and flow
+are release 1.3's.
 
 Release run
 ===========
@@ -23,22 +31,21 @@ Release run
 =================================== ==========================================================
 Item                                Value
 =================================== ==========================================================
-commit                              b3b2b1d (later commits change documents, the landing
-                                    script, a report table of the clock check and a
-                                    Makefile comment)
-layout                              run 13, built from a clean clone
+commit                              6b39e89 (later commits change documents and the recorded
+                                    figures)
+layout                              run 14, built from a clean clone
 sign-off verdict                    SIGNOFF PASS, 27 checks, with every own check passed
 release bars                        SIGNOFF PASS, 28 checks, on the same build
-worst setup and hold slack          setup +29.7 ps, hold +9.4 ps
-scan fault and test coverage        96.82% of testable faults, 86.64% of all
+worst setup and hold slack          setup +29.3 ps, hold +9.6 ps
+scan fault and test coverage        96.90% of testable faults, 86.79% of all
 =================================== ==========================================================
 
 These figures come from ``make signoff SIGNOFF_FLAGS=--record`` on a clean
 clone with an empty build folder and HOME, and from ``make release`` on the same
-build (runs record, Release 1.3). The block is not signed off at the throughput target for
-write masks that split a lane group (see Known limitations). The clock insertion
-delays, the ``aclk`` offset, power and IR drop of the layout are given in the
-`Integration notes <integration.rst>`_.
+build (runs record, Release 1.4). The block is not signed off at the throughput
+target for write masks that split a lane group (see Known limitations). The
+clock insertion delays, the ``aclk`` offset, power and IR drop of the layout are
+given in the `Integration notes <integration.rst>`_.
 
 Contents
 ========
@@ -135,35 +142,37 @@ Known limitations
   required 1.0 (specification, Throughput). Masks that leave every lane group full
   or empty issue at the full rate. The block is not signed off at the throughput
   target for split masks.
-* Scan covers 96.82% of the testable stuck-at faults in the capture cycle
-  (86.64% of all, run 13). The macros' read data and the logic fed only from it
+* Scan covers 96.90% of the testable stuck-at faults in the capture cycle
+  (86.79% of all, run 14). The macros' read data and the logic fed only from it
   are left to BIST, and the TAP and the reset synchronizers are not scanned.
   No scan coverage target is stated.
 * The sign-off command's bench leaves three of the thirty mutants of the whole
-  design and one of the twenty in control logic alive (runs 9, 11, 12 and 13). Two keep an SRAM
+  design and one of the twenty in control logic alive (runs 9 and 11 to 14). Two keep an SRAM
   pair's clock gate open, which only the own bench build (``make bench``) sees
   through its probes. The other two differ only within a reset or in the first
   clock edge after a power-up in scan mode.
 * The hold repair after global routing pads ends that meet hold narrowly, an
   allowance for coupling and variation that sign-off's timing does not model.
-  In run 13 it padded 737 of the 2,830 hold buffers, none on a lane output.
-* ``aclk`` arrives +21.0 ps after the mean of its ``clk`` partners at SS and
-  7.6 ps before it at FF (run 13). The delay cells that balance ``aclk`` scale
+  In run 14 it inserted 2,014 of the 4,134 hold buffers, and 1,170 of all of
+  them sit on lane outputs.
+* ``aclk`` arrives 7.2 ps after the mean of its ``clk`` partners at SS and
+  14.8 ps before it at FF (run 14). The delay cells that balance ``aclk`` scale
   with the corner more than the ``clk`` tree, so no number of them balances
   both corners. The crossing paths are signed off with that offset, so the chip
   must keep any offset of its own between the two pins within their slack.
 * March C- with uniform words does not find coupling between bits of one word.
-* Sign-off's IR check passed at each of the eight bump alignments (worst 1.83%
-  on VDD, run 13). Like the power, it rests on the SRAMs' assumed power.
+* Sign-off's IR check passed at each of the eight bump alignments on run 13
+  (worst 1.83% on VDD). On run 14, whose grid is the same, it judged the worst
+  of them alone (1.84% on VDD). Like the power, it rests on the SRAMs' assumed
+  power.
 * The kit's SRAMs have a typical-only Liberty view and no layout. Their timing
   carries a 10% derate, their power is assumed (4 mW for each
   ``fakeram_256x128``, 1.5 mW for each ``fakeram7_256x32``), and their cells in
   the GDS are empty. Power, IR drop and every timing figure that involves an SRAM
   are therefore estimates, and the chip's GDS merge must supply the real memories.
 * The kit has no DRC sign-off deck. Sign-off runs the flow's KLayout deck on a
-  sample of the die, 151 of its 752 windows of 10 um (run 13), and does not
-  judge the 15 rules that stock blocks also break. Five further draws of 151
-  windows each passed too, and the six together still leave part of the die
+  sample of the die, 151 of its 752 windows of 10 um (run 14), and does not
+  judge the 15 rules that stock blocks also break, so part of the die is
   unchecked.
 * The kit has no LVS deck. Sign-off traces the GDS's metal and vias to the cells'
   pins and extracts no device.

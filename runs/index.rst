@@ -61,5 +61,7 @@ Records:
   sign-off run
 - `Release 1.3 <release_1_3.rst>`_: run 13's layout, the release bars on the build of its
   sign-off run
+- `Release 1.4 <release_1_4.rst>`_: run 14's layout, the release bars on the build of its
+  sign-off run
 - `Run 9, test simulation <r09_test_simulation.rst>`_: BIST with planted SRAM faults, scan
   flush through every chain and unknown outputs after reset, on the final netlist

@@ -19,14 +19,16 @@ routing; the right one would mark every gcell edge that global routing left over
 its derated capacity, and shows none. Both are from run 14, the layout of commit
 6b39e89.
 
-**Status: run 14, SIGNOFF PASS with every own check, but not signed off at the
-throughput target for masks that split a lane group, and not yet released.**
+**Status: release 1.4 (run 14), SIGNOFF PASS with every own check and the
+release bars, but not signed off at the throughput target for masks that split
+a lane group.**
 One `make signoff SIGNOFF_FLAGS=--record` run on a clean clone of commit
 6b39e89, with an empty build folder and HOME, built the layout of run 14 and
 ended in SIGNOFF PASS with 27 checks, including the outline goal. Every own
 check of what the command does not measure passed on the same build
 (floorplan, equivalence, clocks, cell mix, scan, port buffers, scan flush,
-unknown outputs, BIST, idle power, views and fault coverage). Every mode closes
+unknown outputs, BIST, idle power, views and fault coverage), and `make
+release` then passed the release bars with 28 checks. Every mode closes
 at the slow, typical and fast corners, shift mode now timing `scan_en` to every
 scan flop and clock gate, global routing leaves no gcell edge over its derated
 capacity, the GDS passes DRC on the windows that sign-off samples and LVS, and
@@ -40,31 +42,29 @@ and [tools/](tools/README.rst) the tools. `.ci/run` passed 13 of 13 steps on a
 clean clone of commit 6b39e89 with an empty HOME and `CI_THREADS=6`, and gave
 the same final DEF as the sign-off run.
 
-Run 14 lays out the RTL change of commit 4706bcd to the TAP (start bit and
-instruction register updated on the falling edge of `tck`, and `rst_n` clearing
-the TAP's copy of BIST done) and shift mode's timing of `scan_en`. Release 1.3
-below is run 13's layout, which predates both.
+## Release 1.4
 
-## Release 1.3
-
-Release 1.3 is run 13's layout. It differs from release 1.2 (run 12) in the
-step after global routing, which now moves the nets off any gcell edge that the
-router leaves over its derated capacity (one net in run 13). The netlist,
-floorplan, grid, placement, scan chains and clock tree are release 1.2's.
+Release 1.4 is run 14's layout. It differs from release 1.3 (run 13) in the
+TAP, which updates the start bit and the instruction register on the falling
+edge of `tck` and clears its copy of BIST done with `rst_n` (commit 4706bcd),
+and in shift mode's constraints, which time `scan_en` with 40% of the shift
+period outside. The netlist, placement, clock tree and routing are new, and the
+outline, pins, floorplan, grid and flow are release 1.3's.
 
 | Item | Value |
 |---|---|
-| commit | b3b2b1d (later commits change documents, the landing script, a report table of the clock check and a Makefile comment) |
-| build | clean clone, empty build folder and HOME, `make signoff SIGNOFF_FLAGS=--record` with every own check, then `make release` on the same build ([record](runs/release_1_3.rst)) |
-| layout | run 13 ([record](runs/r13_route_edges.rst)) |
+| commit | 6b39e89 (later commits change documents and the recorded figures) |
+| build | clean clone, empty build folder and HOME, `make signoff SIGNOFF_FLAGS=--record` with every own check, then `make release` on the same build ([record](runs/release_1_4.rst)) |
+| layout | run 14 ([record](runs/r14_tap_scan_enable.rst)) |
 | sign-off | SIGNOFF PASS, 27 checks; release bars SIGNOFF PASS, 28 checks |
-| own checks | all passed, `make ir-alignments` at all eight alignments too |
-| hand-off views | `make views`: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, one SDC per mode, 12 of 12 checks passed; scan chain definitions from `make scan`; BIST and scan simulation results in the [run 13 record](runs/r13_route_edges.rst) |
+| own checks | all passed; `make ir-alignments` was not run on this layout, whose grid is run 13's |
+| hand-off views | `make views`: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, one SDC per mode, 12 of 12 checks passed; scan chain definitions from `make scan`; BIST and scan simulation results in the [run 14 record](runs/r14_tap_scan_enable.rst) |
 | not signed off at | the throughput target with masks that split a lane group: 0.5 instruction a cycle into one bank against 1.0 |
-| open | `aclk` +21.0 ps (SS) and -7.6 ps (FF) off its `clk` partners; 3 of 30 mutants and 1 of 20 in control survive; sign-off's rtl check leaves one register bit to random simulation |
+| open | `aclk` +7.2 ps (SS) and -14.8 ps (FF) off its `clk` partners; 3 of 30 mutants and 1 of 20 in control survive; sign-off's rtl check leaves one register bit to random simulation; 1,170 hold buffers on lane outputs |
 
 The [release notes](doc/release_notes.rst) list the known limitations. Release
-1.2 was run 12's layout ([record](runs/release_1_2.rst)), release 1.1 run 11's
+1.3 was run 13's layout ([record](runs/release_1_3.rst)), release 1.2 run 12's
+([record](runs/release_1_2.rst)), release 1.1 run 11's
 ([record](runs/release_1_1.rst)) and release 1.0 run 9's
 ([record](runs/release_1_0.rst)).
 
