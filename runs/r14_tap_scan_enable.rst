@@ -266,7 +266,9 @@ figures of this run.
 
 ``.ci/run`` ran on a clean clone of commit 6b39e89 with an empty HOME and
 ``CI_THREADS=6``, from 17:06 to 17:41 beside the sign-off runs above, and
-passed 13 of 13 steps.
+passed 13 of 13 steps. After the release it ran again on a clean clone of
+commit 03f345d at its default thread count, alone, from 20:20 to 20:47, passed
+13 of 13 steps and gave the same final DEF.
 
 Not done
 --------

@@ -39,8 +39,9 @@ in [signoff/pending](signoff/pending): the issue rate with masks that split a
 lane group is 0.5 against the required 1.0. The figures below come from run 14
 ([record](runs/r14_tap_scan_enable.rst)); [runs/](runs/index.rst) has every run
 and [tools/](tools/README.rst) the tools. `.ci/run` passed 13 of 13 steps on a
-clean clone of commit 6b39e89 with an empty HOME and `CI_THREADS=6`, and gave
-the same final DEF as the sign-off run.
+clean clone of commit 03f345d with an empty HOME, in 26 minutes at its default
+thread count, and gave the same final DEF as the sign-off run. The later
+commits change documents only.
 
 ## Release 1.4
 
